@@ -183,7 +183,10 @@ load 4 fF. Each port has its own LVT buffer inside the block, which is the only
 load of an input pin and the only driver of an output pin. The buffer takes 30
 ps of an input's budget and 40 ps of an output's inside the block
 (Specification, section 8). rst_n and ring_rst_n are asynchronous, and the scan
-ports are timed in shift mode at 100 MHz.
+ports are timed in shift mode at 100 MHz. In func mode the setup of the clk
+chains' scan ports is false, because scan_en at 0 deselects every SI pin and
+scan_out is read only while the chains shift. Their hold stays timed in both
+modes.
 
 --------------------
 9 Floorplan and pins

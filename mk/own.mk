@@ -99,7 +99,7 @@ FLAT_STA = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
   FLAT_CLOCKS=$(FLAT_CLOCKS) sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
-.PHONY: flat-timing own-selftest-flat own-selftest-flat-period own-selftest-flat-spef
+.PHONY: flat-timing own-selftest-flat own-selftest-flat-period own-selftest-flat-spef own-selftest-flat-scan
 
 flat-timing:
 	@rm -rf $(FLAT_OUT) && mkdir -p $(FLAT_OUT)
@@ -160,7 +160,7 @@ targets-top-final:
 
 FLAT_CASES := $(OWN_BUILD)/cases/flat
 
-own-selftest-flat: own-selftest-flat-period own-selftest-flat-spef
+own-selftest-flat: own-selftest-flat-period own-selftest-flat-spef own-selftest-flat-scan
 
 # Top SDC copy with clk cut to 600 ps
 own-selftest-flat-period:
@@ -168,6 +168,13 @@ own-selftest-flat-period:
 	@sed -f tests/cases/flat_timing_period_cut.sed flow/constraints/swz_top.sdc > $(FLAT_CASES)_period/swz_top.sdc
 	@! cmp -s flow/constraints/swz_top.sdc $(FLAT_CASES)_period/swz_top.sdc || { echo "case flat_period: no clk period found"; exit 1; }
 	$(call expect_failure,flat_period,^FAIL  setup_slow ,FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=$(FLAT_CASES)_period/swz_top.sdc FLAT_REPORTS=$(FLAT_CASES)_period $(FLAT_STA))
+
+# Top SDC copy whose functional false paths on scan ports also take ing0_valid
+own-selftest-flat-scan:
+	@rm -rf $(FLAT_CASES)_scan && mkdir -p $(FLAT_CASES)_scan
+	@sed -f tests/cases/flat_timing_scan_port_stray.sed flow/constraints/swz_top.sdc > $(FLAT_CASES)_scan/swz_top.sdc
+	@! cmp -s flow/constraints/swz_top.sdc $(FLAT_CASES)_scan/swz_top.sdc || { echo "case flat_scan: no core scan_in list found"; exit 1; }
+	$(call expect_failure,flat_scan,^FAIL  scan_ports +[0-9]+ paths leave the scan path$(comma) first ing0_valid reaches ,FLAT_MODE=func FLAT_CORNER=fast FLAT_SDC=$(FLAT_CASES)_scan/swz_top.sdc FLAT_REPORTS=$(FLAT_CASES)_scan $(FLAT_STA))
 
 # Tile SPEF read on a ninth instance that does not exist instead of tile 7
 own-selftest-flat-spef:

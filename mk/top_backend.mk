@@ -25,17 +25,24 @@ $(TOP_BUILD)/9_route.stamp: $(TOP_BUILD)/8_global_route.odb $(TOP_TILE_VIEWS) fl
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/9_route.stamp
 	$(call TOP_STAGE,flow/swz_top/route.tcl,9_route)
 
-.PHONY: stitch-top cts-top grt-top route-top
+# Repair on the routed database, then an incremental detailed route
+$(TOP_BUILD)/10_eco.stamp: $(TOP_BUILD)/9_route.odb $(TOP_TILE_VIEWS) flow/swz_top/eco.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_eco.stamp
+	$(call TOP_STAGE,flow/swz_top/eco.tcl,10_eco)
+
+.PHONY: stitch-top cts-top grt-top route-top eco-top
 stitch-top: $(TOP_BUILD)/6_stitch.odb
 cts-top:    $(TOP_BUILD)/7_cts.odb
 grt-top:    $(TOP_BUILD)/8_global_route.odb
 route-top:  $(TOP_BUILD)/9_route.odb
+eco-top:    $(TOP_BUILD)/10_eco.odb
 
 # ----------------------------------------------------------------------------
 # Final database and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/9_route.odb $(TOP_TILE_VIEWS) flow/swz_top/final.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_SDC) FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/10_eco.odb $(TOP_TILE_VIEWS) flow/swz_top/final.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.sdc &: $(TOP_BUILD)/final.stamp
 	$(call TOP_STAGE,flow/swz_top/final.tcl,final)

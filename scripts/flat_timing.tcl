@@ -179,6 +179,10 @@ if {[catch {source $top_sdc} message]} {
   finish
 }
 
+# The tile's SDC below sets the same names in its own scope
+set top_scan_in  [expr {[info exists core_scan_in]  ? $core_scan_in  : {}}]
+set top_scan_out [expr {[info exists core_scan_out] ? $core_scan_out : {}}]
+
 # The tile's own exceptions on its synchronizers, in every instance. Its
 # SDC is read in the instance's scope with the commands that set clocks,
 # budgets, derates and loads turned off, since those come from the top.
@@ -247,6 +251,47 @@ if {$clocks eq "tiles"} {
       set_assigned_delay -net -from [get_ports $port] -to $loads 0.0
       set_assigned_transition 0.0 $loads
       set_propagated_clock $loads
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan ports in the functional mode
+# ----------------------------------------------------------------------------
+
+# The SDC makes setup false on the core chains' ports in this mode. That
+# holds while each scan_in reaches SI pins alone, which scan_en at 0
+# deselects, and each scan_out carries one scan flop's state. Their hold
+# paths stay timed, so the paths name every endpoint and start point.
+if {$mode eq "func"} {
+  if {![llength $top_scan_in] || ![llength $top_scan_out]} {
+    fail scan_ports "the top SDC names no core scan ports"
+  } else {
+    set stray {}
+    set reached 0
+    foreach port $top_scan_in {
+      foreach end [find_timing_paths -from $port -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+        incr reached
+        set pin [get_full_name [$end pin]]
+        if {![string match */SI $pin]} { lappend stray "[get_full_name $port] reaches $pin" }
+      }
+    }
+    foreach port $top_scan_out {
+      set sources [lsort -unique [lmap end [find_timing_paths -to $port -path_delay min -group_path_count 1000 \
+                                              -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+        regsub {/[^/]+$} [get_full_name [get_property $end startpoint]] {}
+      }]]
+      set flop [lindex $sources 0]
+      if {[llength $sources] != 1 || ![string match SDFH* [get_property [get_cells [escaped $flop]] ref_name]]} {
+        lappend stray "[get_full_name $port] carries [llength $sources] sources, first '$flop'"
+      }
+    }
+    if {[llength $stray]} {
+      fail scan_ports "[llength $stray] paths leave the scan path, first [lindex $stray 0]"
+    } elseif {$reached != [llength $top_scan_in]} {
+      fail scan_ports "$reached SI pins reached from [llength $top_scan_in] scan_in ports"
+    } else {
+      pass scan_ports "[llength $top_scan_in] scan_in ports reach one SI pin each, [llength $top_scan_out] scan_out ports carry one scan flop each"
     }
   }
 }

@@ -8,10 +8,14 @@ design  = "design.json"
 # The top holds eight tiles' GDS and about 60,000 cells of its own
 patience = 3
 
+# Folder of the final database and GDS (-D layout=FOLDER for another build)
+[vars]
+layout = "build/swz_top"
+
 [files]
 synth = "build/swz_top/synth/results/1_2_yosys.v"
-odb   = "build/swz_top/final.odb"
-gds   = "build/swz_top/final.gds"
+odb   = "$layout/final.odb"
+gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -115,6 +119,12 @@ reason = "holding registers, loaded no later than the request rises and read onl
 scheme = "qualified"
 from   = ["u_top_regs.rdata", "u_top_regs.error"]
 reason = "response registers, written with the acknowledge and read only after the synchronized acknowledge has risen"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan_en is held at 0 in mode func, so the core chains' scan_in ports reach only deselected SI pins, and the SDC makes their setup false there; flat timing checks that each reaches exactly one SI pin"
 
 # ----------------------------------------------------------------------
 # Scan

@@ -91,7 +91,7 @@ set_output_delay {*}$ring_arrival -min 0.0    [get_ports {ring_req_ready ring_rs
 
 # Chain 8t+c is chain c of tile t, chains 64 to 67 are the top's own on clk
 # and chain 68 its own on ring_clk. Each tile's chain 7 shifts on ring_clk.
-# Every port is timed on its chain's clock in both modes, at 40% of that period.
+# Every port carries a budget on its chain's clock, at 40% of that period.
 set core_chains {}
 set ring_chains {}
 for {set chain 0} {$chain < 69} {incr chain} {
@@ -114,6 +114,18 @@ set_input_delay  {*}$ring_arrival -max [expr {0.4 * $ring_clk_period}] $ring_sca
 set_input_delay  {*}$ring_arrival -min 0.0                             $ring_scan_in
 set_output_delay {*}$ring_arrival -max [expr {0.4 * $ring_clk_period}] $ring_scan_out
 set_output_delay {*}$ring_arrival -min 0.0                             $ring_scan_out
+
+# Core chains in the functional mode
+# Setup of these ports is false in this mode alone, and their hold stays
+# timed. The ring chains meet their 4 ns budget and stay timed. Flat timing
+# checks that each core scan_in reaches one SI pin and each core scan_out
+# carries one scan flop.
+if {$constraint_mode eq "func"} {
+  # scan_en is held low, so every SI pin that scan_in reaches is deselected
+  set_false_path -setup -from $core_scan_in
+  # scan_out is read only while the chains shift
+  set_false_path -setup -to   $core_scan_out
+}
 
 # ----------------------------------------------------------------------------
 # Asynchronous paths

@@ -1,0 +1,138 @@
+# ============================================================================
+# eco.tcl    Routed top slew, setup and hold repair
+# ============================================================================
+
+source flow/scripts/kit.tcl
+source flow/scripts/checks.tcl
+source flow/swz_top/corners.tcl
+
+# The parasitics go in before the SDC, so that the port budgets hang on the
+# register nearest the mean arrival of the routed tree, as at sign-off.
+read_db $build/9_route.odb
+read_corner_views {slow fast}
+read_liberty -corner slow $::env(TILE_BUILD)/swz_tile_ss.lib
+read_liberty -corner fast $::env(TILE_BUILD)/swz_tile_ff.lib
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/9_route.spef
+}
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC_FILE)
+set_parasitics
+set_dont_use $dont_use_cells
+report_corner_timing eco_start
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Placement before the repair
+# ----------------------------------------------------------------------------
+
+proc placement_of {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [placement_of $inst]
+}
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+
+# Untouched nets keep their extracted parasitics, and every net that the
+# repair creates or changes is estimated from the incremental global route.
+# Extraction after routing read far-end slew about 10% above the global
+# route's estimate, so slew keeps a 20% margin here too. Setup is repaired
+# before hold, and hold with scan_en free, keeping 6 ps over the
+# uncertainty for the loss seen when a tile is timed flat.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+
+repair_design_with_scan_enable -slew_margin 20
+repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffer_removal
+repair_hold_with_scan_paths 6
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Cells that the repair left alone are locked, so only new and resized
+# cells move into the rows.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [placement_of $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net on a new, resized or moved cell loses its wires, and the
+# global route gives it new guides for the detailed router.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [placement_of $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: [dict size $touched] nets on changed cells, $rewired wires removed"
+
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+estimate_parasitics -global_routing
+report_corner_timing eco_global_route
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc      $build/reports/eco_drc.rpt \
+  -droute_end_iter 20 \
+  -verbose         1
+
+set violations 0
+if {[file exists $build/reports/eco_drc.rpt]} {
+  set channel [open $build/reports/eco_drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} { incr violations }
+  }
+  close $channel
+}
+puts "eco: $violations router violations"
+
+global_connect
+check_supplies placed bumps
+report_cell_mix "Top after the ECO"
+close_stage 10_eco.odb
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/10_eco.spef
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/10_eco.spef
+}
+report_clock_tree eco
+report_corner_timing eco
