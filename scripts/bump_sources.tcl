@@ -6,9 +6,12 @@
 # usage: tclsh scripts/bump_sources.tcl ?die_width die_height? > signoff/swz_top.bumps.toml
 #
 # VDD and VSS bumps form a checkerboard at a 45 um pitch over the whole die.
-# Each bump column stands over one VDD and VSS pair of M9 straps, and a bump
-# feeds the strap of its own net where the strap passes under it. The strap
-# geometry below must match the top's grid script.
+# Each bump column stands over one VDD and VSS pair of M9 straps, and each
+# bump row over one VDD strap of M8, and a bump feeds the M9 strap of its own
+# net where it passes under it. pdngen ends the VDD straps of M9 at the
+# outer VDD straps of M8, so a row off the M8 pitch would leave VDD bumps
+# over no wire of their net. The strap geometry below must match the top's
+# grid script.
 
 set die_width  600.0
 set die_height 220.0
@@ -28,18 +31,21 @@ set margin_y     1.08
 set strap_offset 20.5
 set strap_width  1.6
 set strap_gap    2.4
+set m8_offset    11.25
+set m8_width     1.6
+set m8_spacing   20.9
 set pitch        45.0
 
 set core_width  [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {$die_height - 2 * $margin_y}]
 set pair_width  [expr {2 * $strap_width + $strap_gap}]
 
-# Columns follow the strap pairs, rows are centred on the core
+# Columns follow the M9 strap pairs and rows the VDD straps of M8
 set columns [expr {int(floor(($core_width - $strap_offset - $pair_width + $strap_width / 2) / $pitch)) + 1}]
-set rows    [expr {int(floor($core_height / $pitch)) + 1}]
 set vss_x0  [expr {$margin_x + $strap_offset}]
 set vdd_x0  [expr {$vss_x0 + $strap_width + $strap_gap}]
-set y0      [expr {$margin_y + ($core_height - ($rows - 1) * $pitch) / 2}]
+set y0      [expr {$margin_y + $m8_offset + $m8_width + $m8_spacing}]
+set rows    [expr {int(floor(($margin_y + $core_height - $m8_width / 2 - $y0) / $pitch)) + 1}]
 
 set points [dict create VDD {} VSS {}]
 for {set row 0} {$row < $rows} {incr row} {
