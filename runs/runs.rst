@@ -71,5 +71,12 @@ Each run has a record of its own in this folder.
 | 07  | top   | 582a35a | detailed route  | -169.7   | -5,967.4    | -22.6    | 0        | 0 router  | 51,787 cells  |
 |     |       |         |                 |          |             |          |          | markers   |               |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 09  | top   | da51ae7 | ECO, repaired   | -92.1    | -1,181.8    | -4.8     | not run  | 0 router  | 52,588 cells  |
+|     |       |         | and rerouted    |          |             |          |          | markers   |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 09  | top   | da51ae7 | sign-off, not   | -92.1    | -1,182      | -5.3     | not run  | drc pass  | 48.0% of      |
+|     |       |         | ended at landing|          |             |          |          | on 312    | 640.2 x 239.8 |
+|     |       |         |                 |          |             |          |          | windows   | um            |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 
 Run 03 is the mutant analysis of the function checks and has no layout.
