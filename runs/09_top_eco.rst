@@ -167,7 +167,7 @@ a Liberty view at each of SS, TT and FF, each in a session of its own.
 
 `signoff run signoff/swz_top.toml -j 8 --record` was started on the final
 database, with every check in modes func and shift. It had not ended when
-this record was written, two and a half hours in. These are its lines up to
+this record was written, three hours in. These are its lines up to
 then, notes left out.
 
 .. code-block:: text
@@ -208,9 +208,19 @@ still running. Its first pass, which checks the die in five strips, found
 68 markers (48 end-of-line keep-out, 13 metal spacing, 4 minimum width, 2
 corner spacing and 1 end-of-line spacing, 51 of them on M2 and the rest on
 M3 to M5, 65 between x = 270 and 500 um), where the ECO's detailed route
-had ended with none. It
-had started a second pass on another grid. Clocks, sdc, constrained,
-exceptions, levels, goals, record and faults had not reported.
+had ended with none. Its
+second pass, on a grid of another size, found none in the first two strips,
+which had held 3 of them, and had not reached the rest. Four more checks
+had reported by then.
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 10506 s
+   PASS  clocks       13 of 13 items passed, 10507 s
+   PASS  constrained  19 of 19 items passed, 10509 s
+   PASS  sdc          21 of 21 items passed, 10523 s
+
+levels, goals, record and faults had not reported.
 
 The ir check read a bump file written for an earlier die of 600 x 220 um.
 Its VDD rows lay at y = 20 um and below, where the VDD straps of M9 do not

@@ -56,13 +56,15 @@ The top's scan shift simulation passes all 69 chains, its SLVT share is
 The top's sign-off run (run 09) had not ended when this commit was made. Of
 the checks that had reported, lock, size, design, structure, bench, equiv,
 rtl, coverage, gatesim, crossings, placement, mutants, grid, lvs, macros,
-parasitics, electrical, corners, power and drc pass, and slack and ir fail.
-The ir check had read a bump file of an earlier die, and was run again
-alone with the corrected file. drc ran the kit's deck on 312 of the die's
-1,560 windows. The routing check was still running. Its first pass over
-the die found 68 markers where the router had reported none, and the
-checks clocks, sdc, constrained, exceptions, levels, goals, record and
-faults had not reported.
+parasitics, electrical, corners, power, drc, exceptions, clocks,
+constrained and sdc pass, and slack and ir fail. The ir check had read a
+bump file of an earlier die, and was run again alone with the corrected
+file. drc ran the kit's deck on 312 of the die's 1,560 windows. The routing
+check was still running. Its first pass over the die, in five strips,
+found 68 markers where the router had reported none. Its second pass, on
+another grid, found none in the first two strips, which had held 3 of
+them, and had not reached the rest. levels, goals, record and faults had
+not reported.
 
 Open:
 
@@ -85,8 +87,8 @@ Open:
   stronger lane taps. Hold passes flat in both modes.
 - Sign-off's routing check found 68 markers on the final top (end-of-line
   keep-out, spacing and minimum width, 51 of them on M2, 65 between x =
-  270 and 500 um) in its first pass, and had not finished. Their cause is
-  not yet known.
+  270 and 500 um) in its first pass, and had not finished its second. Its
+  verdict, and whether the markers are real, are not known yet.
 - Static IR drop at the top fails on VSS: 3.76% at peak load against the
   top's 1.8% share (ir check run alone, run 09), and 4.703% at 1.25 times
   peak in the IR maps, 4.874% with the tile's share against 3%. VDD passes
@@ -112,7 +114,7 @@ tiles, so the eight-tile bound on the wait for a grant rests on the bench.
 | Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +2.2 ps at sign-off; top -92.1 ps at sign-off (allocator), -96.7 ps flat | runs 08, 09 | met at the tile, open at the top |
 | Hold at SS and FF | 0 ps | tile +2.3 ps at sign-off; top -5.3 ps at FF at sign-off, +2.8 ps flat | runs 08, 09 | met at the tile, open at the top |
 | Uncertainty and derates | 25 ps setup, 8 ps hold, 5% | in every SDC and stage; sign-off sdc check passes at the tile | flow/constraints, run 08 | met |
-| Port budgets | ing 440, egr 400, crd 360 ps, ring 4 ns | tile budgets pass sign-off's sdc, clocks and constrained checks; the top's had not reported | runs 08, 09 | met at the tile, open at the top |
+| Port budgets | ing 440, egr 400, crd 360 ps, ring 4 ns | both levels' budgets pass sign-off's sdc, clocks and constrained checks | runs 08, 09 | met |
 | Throughput | one request per tile per cycle | 100% (bench_tile_rate_pct) | bench workload run | met |
 | Latency, uncontended | at most 9 cycles | 8 cycles (bench_latency_cycles) | bench workload run | met |
 | Tile utilization | 54% | 53.6% on the final tile | run 08, utilization check | met |
