@@ -117,13 +117,14 @@ input pins see more than 80 ps at SS, and the worst 375 ps
 buffer, which the view cannot show, so the top reads setup at those pins as
 better than it is. On the routed top of run 07, bc_in_be[107] of tile 3 read
 -58.6 ps with the view, and flat timing gave -106.9 ps on the same path into
-the egress flip-flop behind it. Hold goes the other way. The view carries no
-clock reconvergence credit inside the tile, and ing2_valid read -12.9 ps with
-the view and +29.4 ps flat.
+the egress flip-flop behind it. Hold goes the other way: ing2_valid read -12.9 ps with
+the view and +29.4 ps flat. The likely cause is that a view can give no
+clock reconvergence credit inside the tile, which was not checked.
 
-Flat timing of the final top (`make flat-timing`, section 5) counts 1,377
-setup endpoints below zero in mode func at SS, where the top's own timing
-with the views counts 62.
+On the final top, a one-off sta session that loads the design as the flat
+timing check does (section 5) and lists every failing endpoint counts 1,377
+setup endpoints below zero in mode func at SS, where sign-off with the
+views counts 62.
 
 .. code-block:: text
 
