@@ -113,12 +113,12 @@ tiles, so the eight-tile bound on the wait for a grant rests on the bench.
 |---|---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +2.2 ps at sign-off; top -92.1 ps at sign-off (allocator), -96.7 ps flat | runs 08, 09 | met at the tile, open at the top |
 | Hold at SS and FF | 0 ps | tile +2.3 ps at sign-off; top -5.3 ps at FF at sign-off, +2.8 ps flat | runs 08, 09 | met at the tile, open at the top |
-| Uncertainty and derates | 25 ps setup, 8 ps hold, 5% | in every SDC and stage; sign-off sdc check passes at the tile | flow/constraints, run 08 | met |
+| Uncertainty and derates | 25 ps setup, 8 ps hold, 5% | in every SDC and stage; sign-off's sdc check passes at both levels | flow/constraints, runs 08, 09 | met |
 | Port budgets | ing 440, egr 400, crd 360 ps, ring 4 ns | both levels' budgets pass sign-off's sdc, clocks and constrained checks | runs 08, 09 | met |
 | Throughput | one request per tile per cycle | 100% (bench_tile_rate_pct) | bench workload run | met |
 | Latency, uncontended | at most 9 cycles | 8 cycles (bench_latency_cycles) | bench workload run | met |
 | Tile utilization | 54% | 53.6% on the final tile | run 08, utilization check | met |
-| Channels between tiles | at most 10 um, no cells | 4.32 um with keep-outs, no cells | run 06, target check | met |
+| Channels between tiles | at most 10 um, no cells | 4.32 um with keep-outs, no cells, on the final top | runs 06, 09, channel check | met |
 | Tile layers | M1 to M6 | routed on M1 to M6, sign-off routing check passes | run 08 | met |
 | Top layers | M1 to M7, M8 and M9 power | routed on M2 to M7 with no router marker, grid M7 to M9; sign-off's routing check found 68 markers in its first pass | run 09 | open |
 | SLVT share | at most 25% per level | tile 7.6%, top 7.3%, both final | vt-share check, runs 08, 09 | met |
