@@ -167,9 +167,8 @@ a Liberty view at each of SS, TT and FF, each in a session of its own.
 =========================
 
 `signoff run signoff/swz_top.toml -j 8 --record` was started on the final
-database, with every check in modes func and shift. It had not ended when
-this record was written, three hours in. These are its lines up to
-then, notes left out.
+database, with every check in modes func and shift, and ended after 3 h 8
+min with SIGNOFF FAIL. These are its lines, most notes left out.
 
 .. code-block:: text
 
@@ -204,15 +203,11 @@ then, notes left out.
      fail drop/VSS: 5.72 % (at most 1.8), 40 mV at g_tile[7].u_tile (559.872, 34.29)
 
 The slack check also failed the pending row for setup at FF, which the
-scan-port change had cleared, so that row is gone. The routing check was
-still running. Its first pass, which checks the die in five strips, found
-68 markers (48 end-of-line keep-out, 13 metal spacing, 4 minimum width, 2
-corner spacing and 1 end-of-line spacing, 51 of them on M2 and the rest on
-M3 to M5, 65 between x = 270 and 500 um), where the ECO's detailed route
-had ended with none. Its
-second pass, on a grid of another size, found none in the first two strips,
-which had held 3 of them, and had not reached the rest. Four more checks
-had reported by then.
+scan-port change had cleared, so that row is gone. The routing check runs
+the router's own rule check over the die in five strips, on two grids of
+different size. Its first pass found 68 markers where the ECO's detailed
+route had ended with none, and its second pass 8, and neither is its
+verdict. It fails on shorts.
 
 .. code-block:: text
 
@@ -220,8 +215,17 @@ had reported by then.
    PASS  clocks       13 of 13 items passed, 10507 s
    PASS  constrained  19 of 19 items passed, 10509 s
    PASS  sdc          21 of 21 items passed, 10523 s
+   FAIL  routing      5 of 6 items passed, 11285 s
+     fail shorts: 8 shorts: VSS to the obstruction of g_tile[0].u_tile on M2 at 80.352 181.445 um, VSS to the obstruction of g_tile[1].u_tile on M2 at 240.192 181.445 um, VSS to the obstruction of g_tile[2].u_tile on M2 at 400.032 181.445 um, VSS to the obstruction of g_tile[3].u_tile on M2 at 559.872 181.445 um, VSS to the obstruction of g_tile[4].u_tile on M2 at 80.352 6.484 um and 3 more
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL swz_top (not signed off): 26 passed; failed: routing, ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
 
-levels, goals, record and faults had not reported.
+Each short lies at the middle of a tile's width, at the tile's edge (y =
+181.445 um for tiles 0 to 3 and 6.484 um for tiles 4 to 7), between the
+top's VSS on M2 and the tile's M2 obstruction. They have not been traced to
+the grid script yet. The run wrote its figures to runs/signoff.csv (power
+52.9 mW, setup -92.1 ps, hold -5.3 ps).
 
 The ir check read a bump file written for an earlier die of 600 x 220 um.
 Its VDD rows lay at y = 20 um and below, where the VDD straps of M9 do not

@@ -74,9 +74,9 @@ Each run has a record of its own in this folder.
 | 09  | top   | da51ae7 | ECO, repaired   | -92.1    | -1,181.8    | -4.8     | not run  | 0 router  | 52,588 cells  |
 |     |       |         | and rerouted    |          |             |          |          | markers   |               |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
-| 09  | top   | da51ae7 | sign-off, not   | -92.1    | -1,182      | -5.3     | not run  | drc pass  | 48.0% of      |
-|     |       |         | ended at landing|          |             |          |          | on 312    | 640.2 x 239.8 |
-|     |       |         |                 |          |             |          |          | windows   | um            |
+| 09  | top   | da51ae7 | sign-off, FAIL  | -92.1    | -1,182      | -5.3     | not run  | drc pass, | 48.0% of      |
+|     |       |         |                 |          |             |          |          | 8 shorts  | 640.2 x 239.8 |
+|     |       |         |                 |          |             |          |          |           | um            |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 
 Run 03 is the mutant analysis of the function checks and has no layout.

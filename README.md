@@ -36,8 +36,7 @@ The tile is **signed off**: `signoff run signoff/swz_tile.toml` gave SIGNOFF
 PASS with every check in modes func and shift (run 08), and the project's own
 checks pass on the same build. The design as a whole is **not signed off**.
 The top's first whole sign-off run in modes func and shift (run 09) fails
-on slack and IR drop, as signoff/pending lists, and had not ended at this
-commit.
+on slack, IR drop and routing, as signoff/pending lists.
 
 ![Routed top](runs/swz_top_layout.png)
 
@@ -53,18 +52,15 @@ routing with no router marker, routed ECO, fill, GDS and hand-off views.
 The top's scan shift simulation passes all 69 chains, its SLVT share is
 7.3% and its channels are 4.32 um with no cell. Coverage runs in CI.
 
-The top's sign-off run (run 09) had not ended when this commit was made. Of
-the checks that had reported, lock, size, design, structure, bench, equiv,
-rtl, coverage, gatesim, crossings, placement, mutants, grid, lvs, macros,
-parasitics, electrical, corners, power, drc, exceptions, clocks,
-constrained and sdc pass, and slack and ir fail. The ir check had read a
-bump file of an earlier die, and was run again alone with the corrected
-file. drc ran the kit's deck on 312 of the die's 1,560 windows. The routing
-check was still running. Its first pass over the die, in five strips,
-found 68 markers where the router had reported none. Its second pass, on
-another grid, found none in the first two strips, which had held 3 of
-them, and had not reached the rest. levels, goals, record and faults had
-not reported.
+The top's sign-off run (run 09) ended with SIGNOFF FAIL: 26 checks pass,
+and slack, ir and routing fail. lock, size, design, structure, bench,
+equiv, rtl, coverage, gatesim, crossings, placement, mutants, grid, lvs,
+macros, parasitics, electrical, corners, power, drc, exceptions, clocks,
+constrained, sdc, levels and goals pass. drc ran the kit's deck on 312 of
+the die's 1,560 windows. The ir check had read a bump file of an earlier
+die, and was run again alone with the corrected file. The routing check
+fails on 8 shorts, one for each tile, between the top's VSS on M2 and the
+tile's M2 obstruction.
 
 Open:
 
@@ -85,10 +81,9 @@ Open:
   misses are spine lanes into the four end tiles and 80 are grant selects,
   all of which pass with the views. The fix is a slew bound on every tile input that both levels hold, with
   stronger lane taps. Hold passes flat in both modes.
-- Sign-off's routing check found 68 markers on the final top (end-of-line
-  keep-out, spacing and minimum width, 51 of them on M2, 65 between x =
-  270 and 500 um) in its first pass, and had not finished its second. Its
-  verdict, and whether the markers are real, are not known yet.
+- Sign-off's routing check finds 8 shorts, one for each tile, where the
+  top's VSS on M2 meets the tile's M2 obstruction at the middle of the
+  tile's width (run 09). They are not yet traced to the grid script.
 - Static IR drop at the top fails on VSS: 3.76% at peak load against the
   top's 1.8% share (ir check run alone, run 09), and 4.703% at 1.25 times
   peak in the IR maps, 4.874% with the tile's share against 3%. VDD passes
@@ -120,14 +115,14 @@ tiles, so the eight-tile bound on the wait for a grant rests on the bench.
 | Tile utilization | 54% | 53.6% on the final tile | run 08, utilization check | met |
 | Channels between tiles | at most 10 um, no cells | 4.32 um with keep-outs, no cells, on the final top | runs 06, 09, channel check | met |
 | Tile layers | M1 to M6 | routed on M1 to M6, sign-off routing check passes | run 08 | met |
-| Top layers | M1 to M7, M8 and M9 power | routed on M2 to M7 with no router marker, grid M7 to M9; sign-off's routing check found 68 markers in its first pass | run 09 | open |
+| Top layers | M1 to M7, M8 and M9 power | routed on M2 to M7 with no router marker, grid M7 to M9; sign-off's routing check finds 8 VSS shorts to the tiles' M2 obstructions | run 09 | open |
 | SLVT share | at most 25% per level | tile 7.6%, top 7.3%, both final | vt-share check, runs 08, 09 | met |
 | Scan | full scan, chains of at most 1,000 | tile 7 chains of 795/796 on clk, 1 of 52 on ring_clk; top 4 of 961 on clk, 1 of 77 on ring_clk; shift simulation passes all 8 tile and 69 top chains | runs 08, 09, scan-shift check | met |
 | Static IR drop | 3% at 1.25 x peak (tile 0.6%, top 1.8% at peak) | tile 0.171% at 1.25 x peak (VSS); top VDD 1.804%, VSS 4.703% at 1.25 x peak, 3.76% at peak | IR maps, runs 08, 09 | met at the tile, open at the top |
 | Placed instances | about 26,000 per tile, 12,500 top | tile 25,816, top 52,588 (38,690 of them buffers), both final | runs 08, 09 | recorded |
 | Mutants | 85% of 30, 70% of 20 | top 100% and 95%, tile 100% and 95% (seed 1) | run 03 | met, 2 survivors listed |
 | Coverage | 90% lines and branches | top 98.9% and 97.5%, tile 99.1% and 98.0% | signoff coverage | met |
-| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS; top's first whole run fails on slack alone | runs 08, 09 | open |
+| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS; top SIGNOFF FAIL on slack, ir and routing, 26 checks pass | runs 08, 09 | open |
 
 ## Using it
 
