@@ -684,6 +684,44 @@ The table lists the long paths and the budgets that close them.
 |                                | slice                  |                          |
 +--------------------------------+------------------------+--------------------------+
 
+8.5 Tile input transitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's inputs are closed for the slowest edge that the top delivers, and
+the top must deliver no slower edge. The table gives the bound of each group of
+inputs at SS and the driver that holds it. Wires are taken at the platform's
+0.173 fF per um, and the tile's data pins at 1.6 fF.
+
++----------------------------+------------+---------------------------------------+-----------+
+| Tile inputs                | Bound (ps) | Driver in the top                     | Load (fF) |
++============================+============+=======================================+===========+
+| bc_in_*                    | 100        | lane tap (BUFx4) in the lane's band,  | 24.5      |
+|                            |            | one drop of 123 um across the spine   |           |
+|                            |            | to the two tiles of its column        |           |
++----------------------------+------------+---------------------------------------+-----------+
+| gnt_ok, gnt_sel_*,         | 50         | repeater (BUFx4 or stronger) within   | up to 14  |
+| core_rst, cold_rst         |            | 60 um of the tile's pin               |           |
++----------------------------+------------+---------------------------------------+-----------+
+| ing_*, crd_return*, ring,  | 50         | port buffer (LVT BUFx2) in the strip  | about 6   |
+| scan and other inputs      |            | above the pin                         |           |
++----------------------------+------------+---------------------------------------+-----------+
+
+A lane tap drives 21.3 fF of drop wire and two pins. A BUFx4 at SS gives about
+78 ps into that load, and the drop's resistance of about 1.2 kOhm to the far
+pin adds about 16 ps, which leaves a fifth of the bound for detours. The port
+buffer gives 38 ps into 5.76 fF. The grant nets run from the allocator at the
+middle of the spine to every tile, up to 300 um, so the 50 ps bound needs a
+repeater near each tile.
+
+The tile's SDC times every data input behind a BUFx4 loaded with the wire that
+gives its bound at SS, 32 fF on the lanes and 14.5 fF on the other inputs. The
+port delays of section 8.3 then count from that driver's input, so the tile
+closes its inputs with the driver's delay of about 60 ps on the lanes and 45 ps
+elsewhere as margin. The tile's views hold each input's bound as
+max_transition, which the top's repair holds. A view has one scalar constraint
+for each input arc, so setup and recovery are written at the bound and hold
+and removal with an ideal edge, where each is largest.
+
 ------------------------
 9 Power grid and IR drop
 ------------------------

@@ -46,7 +46,18 @@ set_case_analysis [expr {$constraint_mode eq "shift"}] [get_ports scan_en]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
+# The top delivers every data input with an edge no slower than the bounds of
+# the specification (section 8.5), 100 ps on the lanes and 50 ps elsewhere.
+# Each input is timed behind a BUFx4 with the wire load that gives its bound
+# at SS, and the views take the bounds as limits on the pins.
+set lane_transition  100.0
+set edge_transition  50.0
+set lane_load        32.0
+set edge_load        14.5
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load $lane_load [get_ports bc_in_*]
+set edge_inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] {get_full_name $port}] bc_in_*]
+set_load $edge_load [get_ports $edge_inputs]
 set_load 4.0 [all_outputs]
 
 # ----------------------------------------------------------------------------

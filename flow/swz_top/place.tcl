@@ -204,11 +204,11 @@ report_placed_timing top_global_place_raw
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
-# The tile's timing view sets no transition limit on its pins, so without a
-# length limit a spine lane reached a far tile over 500 um of bare wire
-# (3.3 ns of transition at the pin). 150 um is the shortest limit that the
-# resizer finds no slower than unbuffered wire (RSZ-0065 below 151 um); 60
-# um took 54,000 buffers.
+# The tile's views hold the transition bounds of section 8.5 on every data
+# pin, which repair_design meets. The length limit keeps long lanes buffered
+# before that: 150 um is the shortest limit that the resizer finds no slower
+# than unbuffered wire (RSZ-0065 below 151 um), and 60 um took 54,000
+# buffers.
 # Setup repair is left to a later pass on the routed spine. On the first
 # placement repair_timing made no pass through the 3,000 failing lane
 # endpoints in 20 minutes.
