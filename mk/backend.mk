@@ -11,7 +11,7 @@ BACKEND_SCRIPTS := flow/scripts/kit.tcl flow/scripts/checks.tcl flow/scripts/bac
 BACKEND_PDK     := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 SIGNOFF_OUT     := $(abspath $(BUILD))/signoff
 
-BACKEND_STAGE = $(call openroad_stage,$(BACKEND_TILE),$(BACKEND_SDC),$(BACKEND_VT),$(1),$(2))
+BACKEND_STAGE = $(call openroad_stage,$(BACKEND_TILE),$(BACKEND_SDC),$(BACKEND_VT),$(1),$(2),$(or $(3),$(TILE_THREADS)))
 
 # ----------------------------------------------------------------------------
 # OpenROAD stages
@@ -79,6 +79,7 @@ $(BACKEND_TILE)/final.gds: $(BACKEND_TILE)/final.def
 	  --output $(BACKEND_TILE)/klayout.lyt \
 	  --lef-files $(BACKEND_LEFS) \
 	  --reference-dir $(BACKEND_TILE)
+	/usr/bin/time -f 'gds: %e s elapsed, %M kB peak' -a -o $(BACKEND_TILE)/logs/gds.log \
 	klayout -zz \
 	  -rd design_name=swz_tile \
 	  -rd in_def=$(BACKEND_TILE)/final.def \
@@ -90,16 +91,17 @@ $(BACKEND_TILE)/final.gds: $(BACKEND_TILE)/final.def
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_TILE)/logs/gds.log 2>&1 \
 	  || { tail -20 $(BACKEND_TILE)/logs/gds.log; rm -f $@; exit 1; }
 	@grep -E '^\[(INFO|ERROR)\]' $(BACKEND_TILE)/logs/gds.log | grep -v "^\[INFO\] '" | tail -5
+	@tail -1 $(BACKEND_TILE)/logs/gds.log
 
 # ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
 
 # Each Liberty view is written in a session of its own corner. The views
-# carry the names that the top's configuration reads. flow.mk's abstract
-# rule owns the same two names for its placed views, so these rules make
-# marker files instead and never name those files as targets.
-BACKEND_VIEWS := $(foreach tag,ss tt ff,$(BACKEND_TILE)/views_$(tag).done)
+# carry the names that the top's stages and configuration read, and these
+# rules own those names: flow.mk's placed abstract leaves a marker only.
+BACKEND_VIEWS       := $(foreach tag,ss tt ff,$(BACKEND_TILE)/views_$(tag).done)
+TILE_VIEW_THREADS   ?= $(TILE_THREADS)
 
 $(BACKEND_TILE)/views.stamp: $(BACKEND_TILE)/final.odb $(BACKEND_TILE)/final.spef flow/swz_tile/views.tcl $(BACKEND_SCRIPTS) $(BACKEND_SDC) FORCE
 	$(stamp)
@@ -108,13 +110,19 @@ $(BACKEND_TILE)/views.stamp: $(BACKEND_TILE)/final.odb $(BACKEND_TILE)/final.spe
 define view_rule
 $(BACKEND_TILE)/views_$(1).done: export VIEW_CORNER = $(2)
 $(BACKEND_TILE)/views_$(1).done: $(BACKEND_TILE)/views.stamp
-	$$(call BACKEND_STAGE,flow/swz_tile/views.tcl,views_$(1))
+	$$(call BACKEND_STAGE,flow/swz_tile/views.tcl,views_$(1),$$(TILE_VIEW_THREADS))
 	@touch $$@
 endef
 
 $(eval $(call view_rule,ss,slow))
 $(eval $(call view_rule,tt,typical))
 $(eval $(call view_rule,ff,fast))
+
+# The files themselves, as the top's stages name them. The session of SS
+# also writes the LEF.
+$(BACKEND_TILE)/swz_tile.lef $(BACKEND_TILE)/swz_tile_ss.lib: $(BACKEND_TILE)/views_ss.done ;
+$(BACKEND_TILE)/swz_tile_tt.lib: $(BACKEND_TILE)/views_tt.done ;
+$(BACKEND_TILE)/swz_tile_ff.lib: $(BACKEND_TILE)/views_ff.done ;
 
 .PHONY: views-tile
 views-tile: $(BACKEND_VIEWS)

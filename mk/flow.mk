@@ -36,7 +36,8 @@ FORCE:
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 define orfs_synth
-	@mkdir -p $(1)/synth
+	@mkdir -p $(1)/synth $(1)/logs
+	/usr/bin/time -f 'synth: %e s elapsed, %M kB peak' -o $(1)/logs/synth.log \
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(ROOT)/flow/$(2)/config.mk \
 	  SDC_FILE=$(ROOT)/$(3) \
@@ -72,15 +73,20 @@ FLOW_SCRIPTS := flow/scripts/kit.tcl flow/scripts/checks.tcl flow/scripts/pin_si
 TILE_VT      := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/swz_tile/config.mk)
 TOP_VT       := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/swz_top/config.mk)
 
-# $(call openroad_stage,LEVEL_BUILD,SDC,VT_LIST,SCRIPT,LOG_NAME)
+# Threads of each level's stages. make signoff pins them, and THREADS
+# serves every other call.
+TILE_THREADS ?= $(THREADS)
+TOP_THREADS  ?= $(THREADS)
+
+# $(call openroad_stage,LEVEL_BUILD,SDC,VT_LIST,SCRIPT,LOG_NAME,THREADS)
 define openroad_stage
 	@mkdir -p $(1)/logs $(1)/reports
 	@echo "$(5): $(4)"
 	@cd $(ROOT) && \
 	  QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) TILE_BUILD=$(TILE_BUILD) \
 	  LEVEL_BUILD=$(1) SDC_FILE=$(2) VT_LIST='$(3)' \
-	  /usr/bin/time -f '$(5): %e s elapsed, %M kB peak' -a -o $(1)/logs/$(5).log \
-	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(4) > $(1)/logs/$(5).log 2>&1 \
+	  /usr/bin/time -f '$(5): %e s elapsed, %M kB peak, $(6) threads' -a -o $(1)/logs/$(5).log \
+	  $(OPENROAD) -threads $(6) -no_init -no_splash -exit $(4) > $(1)/logs/$(5).log 2>&1 \
 	  || { tail -30 $(1)/logs/$(5).log; echo "$(5) failed, log in $(1)/logs/$(5).log"; exit 1; }
 	@tail -1 $(1)/logs/$(5).log
 endef
@@ -89,7 +95,7 @@ endef
 # Tile
 # ----------------------------------------------------------------------------
 
-TILE_STAGE = $(call openroad_stage,$(TILE_BUILD),$(TILE_SDC),$(TILE_VT),$(1),$(2))
+TILE_STAGE = $(call openroad_stage,$(TILE_BUILD),$(TILE_SDC),$(TILE_VT),$(1),$(2),$(or $(3),$(TILE_THREADS)))
 
 $(TILE_BUILD)/2_floorplan.stamp: $(TILE_BUILD)/synth/results/1_2_yosys.v flow/swz_tile/floorplan.tcl $(FLOW_SCRIPTS) $(TILE_SDC) FORCE
 	$(stamp)
@@ -121,15 +127,19 @@ $(TILE_BUILD)/7_detail_place.stamp: $(TILE_BUILD)/6_global_place.odb flow/swz_ti
 $(TILE_BUILD)/7_detail_place.odb: $(TILE_BUILD)/7_detail_place.stamp
 	$(call TILE_STAGE,flow/swz_tile/detail_place.tcl,7_detail_place)
 
+# The placed tile's LEF and SS view, for work on the top before the tile
+# is routed. They take the names of the routed views, which backend.mk
+# owns, so this rule leaves a marker and the top never depends on it.
 $(TILE_BUILD)/abstract.stamp: $(TILE_BUILD)/7_detail_place.odb flow/swz_tile/abstract.tcl $(FLOW_SCRIPTS) $(TILE_SDC) FORCE
 	$(stamp)
-$(TILE_BUILD)/swz_tile.lef $(TILE_BUILD)/swz_tile_ss.lib &: $(TILE_BUILD)/abstract.stamp
+$(TILE_BUILD)/abstract.done: $(TILE_BUILD)/abstract.stamp
 	$(call TILE_STAGE,flow/swz_tile/abstract.tcl,abstract)
+	@touch $@
 
 .PHONY: floorplan-tile place-tile abstract-tile ci-flow
 floorplan-tile: $(TILE_BUILD)/5_pins.odb
 place-tile:     $(TILE_BUILD)/7_detail_place.odb
-abstract-tile:  $(TILE_BUILD)/swz_tile.lef $(TILE_BUILD)/swz_tile_ss.lib
+abstract-tile:  $(TILE_BUILD)/abstract.done
 
 # CI takes the tile through global placement. The stages stop on an
 # unconstrained endpoint, an SDC query that matches nothing, a misplaced
@@ -140,7 +150,10 @@ ci-flow: $(TILE_BUILD)/6_global_place.odb
 # Top
 # ----------------------------------------------------------------------------
 
-TOP_STAGE  = $(call openroad_stage,$(TOP_BUILD),$(TOP_SDC),$(TOP_VT),$(1),$(2))
+TOP_STAGE  = $(call openroad_stage,$(TOP_BUILD),$(TOP_SDC),$(TOP_VT),$(1),$(2),$(or $(3),$(TOP_THREADS)))
+
+# The routed tile's LEF and SS view (backend.mk), so the top waits for the
+# tile's routing
 TILE_VIEWS = $(TILE_BUILD)/swz_tile.lef $(TILE_BUILD)/swz_tile_ss.lib
 
 $(TOP_BUILD)/2_floorplan.stamp: $(TOP_BUILD)/synth/results/1_2_yosys.v $(TILE_VIEWS) flow/swz_top/floorplan.tcl $(FLOW_SCRIPTS) $(TOP_SDC) FORCE

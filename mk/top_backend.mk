@@ -60,6 +60,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TILE_BUILD)/final.gds
 	  --output $(TOP_BUILD)/klayout.lyt \
 	  --lef-files $(TOP_LEFS) \
 	  --reference-dir $(TOP_BUILD)
+	/usr/bin/time -f 'gds: %e s elapsed, %M kB peak' -a -o $(TOP_BUILD)/logs/gds.log \
 	klayout -zz \
 	  -rd design_name=swz_top \
 	  -rd in_def=$(TOP_BUILD)/final.def \
@@ -71,6 +72,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TILE_BUILD)/final.gds
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }
 	@grep -E '^\[(INFO|ERROR)\]' $(TOP_BUILD)/logs/gds.log | grep -v "^\[INFO\] '" | tail -5
+	@tail -1 $(TOP_BUILD)/logs/gds.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -78,7 +80,8 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TILE_BUILD)/final.gds
 
 # LEF and Liberty come from views.tcl, one session a corner, each with the
 # tile's view of that corner. Netlist, SPEF and SDC are the final stage's.
-TOP_VIEWS := $(foreach tag,ss tt ff,$(TOP_BUILD)/views_$(tag).done)
+TOP_VIEWS        := $(foreach tag,ss tt ff,$(TOP_BUILD)/views_$(tag).done)
+TOP_VIEW_THREADS ?= $(TOP_THREADS)
 
 $(TOP_BUILD)/views.stamp: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_TILE_VIEWS) $(TILE_BUILD)/swz_tile_tt.lib flow/swz_top/views.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
@@ -87,7 +90,7 @@ $(TOP_BUILD)/views.stamp: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_T
 define top_view_rule
 $(TOP_BUILD)/views_$(1).done: export VIEW_CORNER = $(2)
 $(TOP_BUILD)/views_$(1).done: $(TOP_BUILD)/views.stamp
-	$$(call TOP_STAGE,flow/swz_top/views.tcl,views_$(1))
+	$$(call TOP_STAGE,flow/swz_top/views.tcl,views_$(1),$$(TOP_VIEW_THREADS))
 	@touch $$@
 endef
 
