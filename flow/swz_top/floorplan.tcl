@@ -125,13 +125,16 @@ foreach y [list $south_tile_y $north_tile_y] {
 # ----------------------------------------------------------------------------
 
 # Rows are cut half a channel either side of every tile, which removes them
-# from the channels and side bands, so those hold no taps either.
+# from the channels and side bands, so those hold no taps either. They are
+# also cut one row above and below each tile. A row that abuts a tile would
+# put its M1 and M2 rails across the tile's edge, half inside the tile's
+# obstruction.
 tapcell \
   -distance       25.0 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master  TAPCELL_ASAP7_75t_L \
   -halo_width_x   [expr {$channel_width / 2}] \
-  -halo_width_y   0.0
+  -halo_width_y   $row_height
 
 repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
