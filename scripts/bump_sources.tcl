@@ -6,12 +6,10 @@
 # usage: tclsh scripts/bump_sources.tcl ?die_width die_height? > signoff/swz_top.bumps.toml
 #
 # VDD and VSS bumps form a checkerboard at a 45 um pitch over the whole die.
-# Each bump column stands over one VDD and VSS pair of M9 straps, and each
-# bump row over one VDD strap of M8, and a bump feeds the M9 strap of its own
-# net where it passes under it. pdngen ends the VDD straps of M9 at the
-# outer VDD straps of M8, so a row off the M8 pitch would leave VDD bumps
-# over no wire of their net. The strap geometry below must match the top's
-# grid script.
+# Each bump column stands over one VSS and VDD pair of M9 straps and each bump
+# row over one VSS and VDD pair of M8 straps, and a bump feeds its own net
+# where that net's straps of the two layers cross. The strap geometry below
+# must match the top's grid script.
 
 set die_width  600.0
 set die_height 220.0
@@ -24,37 +22,40 @@ switch [llength $argv] {
   }
 }
 
-# Core margins and M9 pairs, in um. pdngen puts VSS first in each pair and
+# Core margins and strap pairs, in um. pdngen puts VSS first in each pair and
 # measures the offset from the core edge to that strap's centre.
 set margin_x     0.54
 set margin_y     1.08
-set strap_offset 20.5
+set m9_offset    20.5
+set m8_offset    31.75
 set strap_width  1.6
 set strap_gap    2.4
-set m8_offset    11.25
-set m8_width     1.6
-set m8_spacing   20.9
 set pitch        45.0
 
 set core_width  [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {$die_height - 2 * $margin_y}]
-set pair_width  [expr {2 * $strap_width + $strap_gap}]
+set pair_step   [expr {$strap_width + $strap_gap}]
 
-# Columns follow the M9 strap pairs and rows the VDD straps of M8
-set columns [expr {int(floor(($core_width - $strap_offset - $pair_width + $strap_width / 2) / $pitch)) + 1}]
-set vss_x0  [expr {$margin_x + $strap_offset}]
-set vdd_x0  [expr {$vss_x0 + $strap_width + $strap_gap}]
-set y0      [expr {$margin_y + $m8_offset + $m8_width + $m8_spacing}]
-set rows    [expr {int(floor(($margin_y + $core_height - $m8_width / 2 - $y0) / $pitch)) + 1}]
+# A pair is drawn only where both of its straps fit inside the core
+proc pair_count {offset extent} {
+  global pair_step strap_width pitch
+  return [expr {int(floor(($extent - $offset - $pair_step - $strap_width / 2) / $pitch)) + 1}]
+}
+
+set columns [pair_count $m9_offset $core_width]
+set rows    [pair_count $m8_offset $core_height]
+set vss_x0  [expr {$margin_x + $m9_offset}]
+set vss_y0  [expr {$margin_y + $m8_offset}]
 
 set points [dict create VDD {} VSS {}]
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
-    set y [expr {$y0 + $row * $pitch}]
+    set x [expr {$vss_x0 + $column * $pitch}]
+    set y [expr {$vss_y0 + $row * $pitch}]
     if {($row + $column) % 2 == 0} {
-      dict lappend points VDD [list [expr {$vdd_x0 + $column * $pitch}] $y]
+      dict lappend points VDD [list [expr {$x + $pair_step}] [expr {$y + $pair_step}]]
     } else {
-      dict lappend points VSS [list [expr {$vss_x0 + $column * $pitch}] $y]
+      dict lappend points VSS [list $x $y]
     }
   }
 }

@@ -53,11 +53,12 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 # M7 runs over the tiles too and drops onto their M6 straps
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.320 -pitch 10.800 -offset 5.400
 
-# Mesh under the 45 um bump checkerboard. M9 pairs sit under each bump
-# column, so every bump finds its own net below it. M8 alternates the two
-# nets every 22.5 um.
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 20.900 -pitch 45.000 -offset 11.250
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400  -pitch 45.000 -offset 20.500
+# Mesh under the 45 um bump checkerboard. A VSS and VDD pair of M9 straps
+# runs under each bump column and a pair of M8 straps under each bump row, so
+# every bump lands where straps of its own net cross on both layers, and the
+# two nets take the same path down to M7.
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.400 -pitch 45.000 -offset 31.750
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch 45.000 -offset 20.500
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
