@@ -27,3 +27,12 @@ proc open_top_stage {db_name {tree_built 1}} {
   set_parasitics
   set_dont_use $dont_use_cells
 }
+
+# Worst paths into the allocator's flops at SS, with the clock paths and
+# every stage, for the breakdown of the one-cycle allocation path
+proc report_allocator_paths {tag} {
+  global build
+  report_checks -path_delay max -scenes slow -path_group clk -sort_by_slack -to [get_pins u_allocator.*/D] \
+    -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {slew capacitance fanout input_pin} -digits 1 > $build/reports/$tag.allocator.rpt
+}

@@ -64,6 +64,44 @@ foreach inst [$block getInsts] {
 
 detailed_placement
 
+# Useful skew on the allocator
+# The allocation path runs in one cycle from a tile's request register to
+# the grant flops (section 8.4), while the grants leave those flops with room
+# to the tiles. Every allocator flop is clocked two buffers after the tree's
+# leaf, so paths between allocator flops keep their timing and the requests
+# gain that delay.
+set skew_master [$db findMaster BUFx4_ASAP7_75t_L]
+set skew_stages 2
+set skew_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![string match u_allocator.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  dict lappend skew_groups [[$clock_pin getNet] getName] $clock_pin
+}
+set skew_buffers 0
+dict for {leaf pins} $skew_groups {
+  set source [$block findNet $leaf]
+  set box [[lindex $pins 0] getBBox]
+  for {set stage 0} {$stage < $skew_stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $skew_master allocator_skew_buffer_$skew_buffers]
+    set net    [odb::dbNet_create $block allocator_skew_$skew_buffers]
+    $net setSigType CLOCK
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set source $net
+    incr skew_buffers
+  }
+}
+puts "allocator skew: $skew_buffers buffers on [dict size $skew_groups] leaf nets"
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Port budgets on the built tree
 # ----------------------------------------------------------------------------

@@ -53,6 +53,31 @@ repair_design_with_scan_enable -slew_margin 20
 repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffer_removal
 repair_hold_with_scan_paths 6
 
+# Hold left at tile pins
+# repair_timing stops within its margin on a few tile inputs (RSZ-0064,
+# ing_valid into tiles 2 and 7 in the first ECO). Each such pin gets a delay
+# cell of its own in front of it, until no tile pin is within 3 ps.
+set delay_cell  [get_lib_cells */HB1xp67_ASAP7_75t_L]
+set delay_cells 0
+unset_case_analysis [get_ports scan_en]
+for {set round 0} {$round < 4} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max 3.0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$path pin]
+    if {[regexp {^g_tile\\?\[\d\\?\]\.u_tile/} [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} break
+  foreach pin $pins {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -buffer_name tile_hold_$delay_cells -net_name tile_hold_net_$delay_cells
+    incr delay_cells
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: $delay_cells delay cells at tile pins"
+
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
@@ -136,3 +161,4 @@ foreach corner [sta::scenes] {
 }
 report_clock_tree eco
 report_corner_timing eco
+report_allocator_paths eco

@@ -4,7 +4,7 @@
 
 source flow/scripts/kit.tcl
 source flow/scripts/checks.tcl
-source flow/scripts/backend.tcl
+source flow/swz_top/corners.tcl
 
 read_db $build/10_eco.odb
 read_corner_views {slow fast}
@@ -65,6 +65,7 @@ write_sdc -no_timestamp $build/final.sdc
 
 report_clock_tree final
 report_corner_timing final
+report_allocator_paths final
 report_cell_mix "Final top"
 
 set cell_area 0.0

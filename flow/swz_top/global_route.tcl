@@ -60,6 +60,7 @@ check_placement -verbose
 check_constrained $listed_misses
 
 report_corner_timing top_global_route
+report_allocator_paths top_global_route
 report_cell_mix "Top after global routing"
 close_stage 8_global_route.odb
 
