@@ -17,18 +17,13 @@ write_abstract_lef -bloat_occupied_layers $build/swz_tile.lef
 # Liberty at SS
 # ----------------------------------------------------------------------------
 
-# The session holds the SS corner alone, so every arc is the slow one.
-# write_timing_model would add the SDC's input driver to every arc, which
-# the top already times through its own port buffers and spine drivers, so
-# set_driving_cell is ignored while the constraints are read.
+# The session holds the SS corner alone, so every arc is the slow one
 read_timing_views
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
-read_checked_sdc $::env(SDC_FILE)
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+source flow/scripts/tile_view.tcl
+read_tile_view_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
 
 set_parasitics
 estimate_parasitics -placement
-write_timing_model -library_name swz_tile_ss -cell_name swz_tile $build/swz_tile_ss.lib
-puts "wrote $build/swz_tile.lef and $build/swz_tile_ss.lib"
+write_tile_view $build ss
+puts "wrote $build/swz_tile.lef"

@@ -14,18 +14,13 @@ set tag    [string tolower [dict get $corner_tags $corner]]
 read_db $build/7_detail_place.odb
 read_corner_views [list $corner]
 
-# The top times its own drivers into the tile's pins
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
-read_checked_sdc $::env(SDC_FILE)
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+source flow/scripts/tile_view.tcl
+read_tile_view_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 
 set_parasitics
 estimate_parasitics -placement
-write_timing_model -library_name swz_tile_$tag -cell_name swz_tile $build/swz_tile_$tag.lib
-puts "wrote $build/swz_tile_$tag.lib"
+write_tile_view $build $tag
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/swz_tile.lef

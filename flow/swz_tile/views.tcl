@@ -15,106 +15,14 @@ read_db $build/final.odb
 read_corner_views [list $corner]
 read_spef $build/final.spef
 
-# The top times its own drivers and wires into the tile's pins. The SDC's
-# set_driving_cell would add the driver's delay to every arc of the model,
-# and write_timing_model adds its input loads to the pins' capacitance,
-# which set_load can't take back. Both are ignored while it is read.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
-rename set_load sdc_set_load
-proc set_load {args} {
-  foreach object [lindex $args end] {
-    if {[get_property $object direction] eq "input"} return
-  }
-  sdc_set_load {*}$args
-}
-set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FILE)
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
-rename set_load {}
-rename sdc_set_load set_load
+source flow/scripts/tile_view.tcl
+read_tile_view_sdc $::env(SDC_FILE)
 
 # The top reads one model in both modes. With scan_en free, the model
 # holds the shift arcs into scan_in as well as the functional ones.
 unset_case_analysis [get_ports scan_en]
 
-# ----------------------------------------------------------------------------
-# Timing model
-# ----------------------------------------------------------------------------
-
-# A view holds one scalar constraint for each input arc. Setup and recovery
-# are written with every data input at its transition bound, where they are
-# largest, and hold and removal with an ideal edge, where they are largest.
-# Between the two the top may deliver any edge up to the bound.
-foreach name {lane_transition edge_transition} {
-  if {![info exists ::$name]} {
-    error "views.tcl: the SDC sets no $name"
-  }
-}
-set data_inputs [all_inputs -no_clocks]
-set lane_inputs [get_ports bc_in_*]
-
-set_input_transition $::edge_transition $data_inputs
-set_input_transition $::lane_transition $lane_inputs
-write_timing_model -library_name swz_tile_$tag -cell_name swz_tile $build/swz_tile_${tag}_bound.lib
-
-set_input_transition 0.0 $data_inputs
-write_timing_model -library_name swz_tile_$tag -cell_name swz_tile $build/swz_tile_${tag}_edge.lib
-
-# Both models come from one design in one session, so their lines pair up
-# and differ only in values. Hold and removal values are taken from the
-# ideal edge. Every data input gets its bound as max_transition, which the
-# top's repair holds.
-set limits [dict create]
-foreach port $data_inputs {
-  dict set limits [get_full_name $port] $::edge_transition
-}
-foreach port $lane_inputs {
-  dict set limits [get_full_name $port] $::lane_transition
-}
-
-set bound_file [open $build/swz_tile_${tag}_bound.lib]
-set edge_file  [open $build/swz_tile_${tag}_edge.lib]
-set view_file  [open $build/swz_tile_$tag.lib w]
-set timing_type ""
-set limited 0
-while {[gets $bound_file bound_line] >= 0} {
-  if {[gets $edge_file edge_line] < 0} {
-    error "views.tcl: the ideal-edge model of $tag ends early"
-  }
-  set is_value [regexp {^\s*values\(} $bound_line]
-  if {!$is_value && $bound_line ne $edge_line} {
-    error "views.tcl: the models of $tag differ outside values: $bound_line"
-  }
-  regexp {timing_type\s*:\s*(\w+)} $bound_line -> timing_type
-  if {$is_value && [regexp {^(hold|removal)_} $timing_type]} {
-    puts $view_file $edge_line
-  } else {
-    puts $view_file $bound_line
-  }
-  if {[regexp {^\s*pin\("?([^")]+)"?\)} $bound_line -> pin_name]} {
-    set current_pin [string map {\\ ""} $pin_name]
-  }
-  if {[regexp {^(\s*)direction\s*:\s*input;} $bound_line -> indent]
-      && [info exists current_pin] && [dict exists $limits $current_pin]} {
-    puts $view_file [format "%smax_transition : %.1f;" $indent [dict get $limits $current_pin]]
-    incr limited
-    unset current_pin
-  }
-}
-if {[gets $edge_file edge_line] >= 0} {
-  error "views.tcl: the ideal-edge model of $tag is longer"
-}
-close $bound_file
-close $edge_file
-close $view_file
-file delete $build/swz_tile_${tag}_bound.lib $build/swz_tile_${tag}_edge.lib
-
-if {$limited != [dict size $limits]} {
-  error "views.tcl: $limited of [dict size $limits] data inputs got a max_transition"
-}
-puts "wrote $build/swz_tile_$tag.lib, $limited inputs with a max_transition"
+write_tile_view $build $tag
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/swz_tile.lef
