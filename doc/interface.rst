@@ -365,6 +365,15 @@ field equals tile_id off the ring and sends the response frame on ring_out,
 beginning at most t_node cycles after the request's data word was on ring_in.
 Response frames are always passed on.
 
+The response header carries the error flag of the access as the tile
+performed it (section 6.3), and the data word carries the value that the
+access read. A cold reset that clears map_valid after the access was performed
+changes neither. With ring_clk at 100 MHz a cold reset can reach a tile's
+cold_rst up to one ring_clk cycle before its ring_rst, so a response header can
+still leave the tile after map_valid was cleared. A ring reset cuts any frame
+in progress, and a header shown in the first cycle in which ring_rst is high is
+followed by no data word.
+
 -------------
 5 Address map
 -------------

@@ -16,10 +16,10 @@ CI_TILE_SDC  := flow/constraints/swz_tile.sdc
 
 # Function checks and the layout checks run side by side: mutants take
 # eight cores, the flow four. Any failing step stops make, so the closing
-# line counts the eleven steps below only when all of them passed.
+# line counts the twelve steps below only when all of them passed.
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout THREADS=4
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run signoff/swz_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/ci_top_function
@@ -36,16 +36,17 @@ ci-early-tile: $(CI_TILE)/6_global_place.odb
 	$(SIGNOFF) run signoff/swz_tile.toml --early $(CI_TILE)/6_global_place.odb -j 4 --out $(CI_OUT)/ci_tile_early
 
 # Own checks: reset simulation, Vt share of the placed tile and the
-# self-tests that need no routed netlist
+# self-tests that need no routed netlist, with the ring cases of the tile's
+# bench
 ci-own: $(CI_TILE)/7_detail_place.odb
-	$(MAKE) --no-print-directory xsim own-selftest-xsim own-selftest-vt
+	$(MAKE) --no-print-directory xsim own-selftest-xsim own-selftest-vt own-selftest-ring
 	$(MAKE) --no-print-directory vt-share-tile TILE_VT_INPUT=$(CI_TILE)/7_detail_place.odb
 
 # The top's early run reads the tile's views at the three corners. Before
 # the tile is routed they come from its placed database.
 PLACED_VIEWS := $(foreach tag,ss tt ff,$(CI_TILE)/placed_views_$(tag).done)
 
-$(CI_TILE)/placed_views.stamp: $(CI_TILE)/7_detail_place.odb flow/swz_tile/placed_views.tcl $(CI_SCRIPTS) $(CI_TILE_SDC) FORCE
+$(CI_TILE)/placed_views.stamp: $(CI_TILE)/7_detail_place.odb flow/swz_tile/placed_views.tcl flow/scripts/tile_view.tcl $(CI_SCRIPTS) $(CI_TILE_SDC) FORCE
 	$(stamp)
 
 define placed_view_rule

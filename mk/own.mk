@@ -18,6 +18,7 @@ TOP_VT_INPUT  ?= $(firstword $(wildcard $(OWN_TOP)/final.v $(OWN_TOP)/5_place.od
 
 .PHONY: xsim scan-shift-tile scan-shift-top vt-share-tile vt-share-top
 .PHONY: own-selftest own-selftest-xsim own-selftest-scan own-selftest-vt
+.PHONY: own-selftest-ring own-selftest-ring-flag own-selftest-ring-idle
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -58,7 +59,7 @@ define expect_failure
 	grep -E '^FAIL|passed' $(OWN_BUILD)/cases/$(1).log
 endef
 
-own-selftest: own-selftest-xsim own-selftest-scan own-selftest-vt own-selftest-flat
+own-selftest: own-selftest-xsim own-selftest-scan own-selftest-vt own-selftest-flat own-selftest-ring
 own-selftest: own-selftest-ir own-selftest-utilization own-selftest-channels
 
 # RTL copy in which map_valid keeps no reset, so every ing ready is unknown
@@ -67,6 +68,28 @@ own-selftest-xsim:
 	@cp -r rtl $(OWN_BUILD)/cases/xsim/
 	@patch -s -p1 -d $(OWN_BUILD)/cases/xsim < tests/cases/xsim_map_valid_reset.patch
 	$(call expect_failure,xsim,^28 passed$(comma) 8 failed$$,scripts/reset_xsim.sh $(OWN_BUILD)/cases/xsim/rtl $(OWN_BUILD)/cases/xsim)
+
+# RTL copies that break the ring rules at a tile's ports, run through the
+# ring run of the tile's own bench
+OWN_BENCH_JOBS ?= $(THREADS)
+
+# $(call ring_case,CASE,LINE)
+define ring_case
+	@rm -rf $(OWN_BUILD)/cases/$(1) && mkdir -p $(OWN_BUILD)/cases/$(1)
+	@cp -r rtl $(OWN_BUILD)/cases/$(1)/
+	@patch -s -p1 -d $(OWN_BUILD)/cases/$(1) < tests/cases/$(1).patch
+	$(call expect_failure,$(1),$(2),DESIGN=designs/swz_tile.json RTL_DIR=$(OWN_BUILD)/cases/$(1)/rtl BENCH_OUT=$(OWN_BUILD)/cases/$(1)/bench JOBS=$(OWN_BENCH_JOBS) tests/run_bench.sh +test=ring)
+endef
+
+own-selftest-ring: own-selftest-ring-flag own-selftest-ring-idle
+
+# The error flag reloads in every cycle of an access
+own-selftest-ring-flag:
+	$(call ring_case,ring_error_flag_reload,^ERROR .* ring ports: response header [0-9a-f]+ has error 0 for a write)
+
+# Idle ring words leave every node marked valid
+own-selftest-ring-idle:
+	$(call ring_case,ring_idle_word_valid,^ERROR .* ring ports: ring_out word [0-9a-f]+ valid outside a frame)
 
 # Tile netlist copy with one SI pin tied low, which breaks exactly one chain
 own-selftest-scan:

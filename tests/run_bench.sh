@@ -6,39 +6,53 @@
 set -u
 cd "$(dirname "$0")/.."
 
-BUILD_DIR=${BUILD:-build}/bench
+# DESIGN names the design file whose RTL, bench, defines and runs are built:
+# design.json for the top, designs/swz_tile.json for the tile's own bench.
+# Arguments, if any, replace the design file's runs.
+DESIGN=${DESIGN:-design.json}
+DESIGN_NAME=$(basename "$DESIGN" .json)
+BUILD_DIR=${BENCH_OUT:-${BUILD:-build}/bench/$DESIGN_NAME}
 JOBS=${JOBS:-4}
 PERIOD_NS=0.8889
 
-RUNS=(
-  "+test=workload"
-  "+test=contention"
-  "+test=credits"
-  "+test=remap"
-  "+test=ring"
-  "+test=core_reset"
-  "+test=ring_reset"
-  "+test=cold_reset"
-  "+test=map_change"
-  "+test=overflow"
-  "+test=stalls +seed=1"
-  "+test=stalls +seed=2"
-)
+design_list() {
+  python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+entry = design
+for key in sys.argv[2:]:
+    entry = entry.get(key) or []
+print("\n".join(entry))' "$DESIGN" "$@"
+}
 
-# RTL from design.json, unless RTL_FILES names a stand-in
+if [ $# -gt 0 ]; then
+  RUNS=("$@")
+else
+  mapfile -t RUNS < <(design_list bench plusargs)
+fi
+
+# RTL from the design file, unless RTL_FILES names a stand-in. RTL_DIR
+# takes every rtl/ file of both lists from a copy, such as a patched case.
 if [ -n "${RTL_FILES:-}" ]; then
   read -r -a rtl <<< "$RTL_FILES"
 else
-  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  mapfile -t rtl < <(design_list files)
 fi
-bench=(tb/swz_tb_pkg.sv tb/swz_top_tb.sv)
+mapfile -t bench < <(design_list bench files)
+if [ -n "${RTL_DIR:-}" ]; then
+  rtl=("${rtl[@]/#rtl\//$RTL_DIR/}")
+  bench=("${bench[@]/#rtl\//$RTL_DIR/}")
+fi
+defines=()
+while read -r define; do
+  [ -n "$define" ] && defines+=("+define+$define")
+done < <(design_list bench defines)
 models=(tb/models/ICGx1_ASAP7_75t_L.v)
 
 # Build
 mkdir -p "$BUILD_DIR/logs"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
        -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-MODDUP --x-initial unique --x-assign unique \
-       -j "$JOBS" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+       -j "$JOBS" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" "${defines[@]}" \
        --top-module swz_top_tb --Mdir "$BUILD_DIR/obj" -o bench \
        "${models[@]}" "${rtl[@]}" "${bench[@]}" > "$BUILD_DIR/logs/build.log" 2>&1; then
   grep -m 5 '%Error' "$BUILD_DIR/logs/build.log"

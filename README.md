@@ -95,12 +95,16 @@ Open:
   stages up to detailed route were built before the scan ports' functional
   setup became false, and a clean build repeats them with the new SDC.
 
-Known weaknesses of the bench: two mutants survive (run 03). Tile mutant 102
-reloads the configuration's error flag in every cycle of an access, and top
-mutant 110 marks idle ring words valid between frames inside the ring. Both
-are equivalent at the top's ports, and the sign-off command lets no bench
-reach inside the design, so no test sees them. The protocol models use two
-tiles, so the eight-tile bound on the wait for a grant rests on the bench.
+Known weaknesses of the bench: top mutant 110 survives the top's mutants
+check (run 03). It marks idle ring words valid between frames inside the ring,
+which is equivalent at the top's ports, and the sign-off command lets no bench
+reach inside the design. The tile's bench adds a tile of its own in the ring
+run and checks the ring rules at its ports. There tile mutant 102 (the
+configuration's error flag reloaded in every cycle of an access) is caught,
+so the tile's mutants check catches 30 of 30 and 20 of 20, and the change of
+mutant 110 put into every node fails the run. The tiles inside swz_top are not
+checked at their ports. The protocol models use two tiles, so the eight-tile
+bound on the wait for a grant rests on the bench.
 
 ## Targets and results
 
