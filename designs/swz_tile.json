@@ -55,14 +55,9 @@
       "rtl/swz_top_regs.sv",
       "rtl/swz_top.sv",
       "tb/swz_tb_pkg.sv",
-      "tb/swz_ring_hop_check.sv",
-      "tb/swz_tile_ring_tb.sv",
       "tb/swz_top_tb.sv"
     ],
     "inc": [],
-    "defines": [
-      "SWZ_TILE_RING_BENCH"
-    ],
     "data": [
       "tests/cases/map_vectors.hex"
     ],

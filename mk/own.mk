@@ -70,7 +70,8 @@ own-selftest-xsim:
 	$(call expect_failure,xsim,^28 passed$(comma) 8 failed$$,scripts/reset_xsim.sh $(OWN_BUILD)/cases/xsim/rtl $(OWN_BUILD)/cases/xsim)
 
 # RTL copies that break the ring rules at a tile's ports, run through the
-# ring run of the tile's own bench
+# tile's ring bench, an extra bench of the tile's sign-off
+RING_BENCH = BENCH_TOP=swz_tile_ring_tb BENCH_FILES="tb/swz_ring_hop_check.sv tb/swz_tile_ring_tb.sv"
 OWN_BENCH_JOBS ?= $(THREADS)
 
 # $(call ring_case,CASE,LINE)
@@ -78,7 +79,7 @@ define ring_case
 	@rm -rf $(OWN_BUILD)/cases/$(1) && mkdir -p $(OWN_BUILD)/cases/$(1)
 	@cp -r rtl $(OWN_BUILD)/cases/$(1)/
 	@patch -s -p1 -d $(OWN_BUILD)/cases/$(1) < tests/cases/$(1).patch
-	$(call expect_failure,$(1),$(2),DESIGN=designs/swz_tile.json RTL_DIR=$(OWN_BUILD)/cases/$(1)/rtl BENCH_OUT=$(OWN_BUILD)/cases/$(1)/bench JOBS=$(OWN_BENCH_JOBS) tests/run_bench.sh +test=ring)
+	$(call expect_failure,$(1),$(2),DESIGN=designs/swz_tile.json $(RING_BENCH) RTL_DIR=$(OWN_BUILD)/cases/$(1)/rtl BENCH_OUT=$(OWN_BUILD)/cases/$(1)/bench JOBS=$(OWN_BENCH_JOBS) tests/run_bench.sh +seed=1)
 endef
 
 own-selftest-ring: own-selftest-ring-flag own-selftest-ring-idle

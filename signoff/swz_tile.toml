@@ -11,6 +11,18 @@ odb   = "build/swz_tile/final.odb"
 gds   = "build/swz_tile/final.gds"
 
 # ----------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------
+
+# The tile alone on its ring ports, with the ring rules of the interface
+# checked at them: no valid word between frames, and an access's error flag
+# kept through a cold reset that follows it
+[[extra_bench]]
+top      = "swz_tile_ring_tb"
+files    = ["tb/swz_ring_hop_check.sv", "tb/swz_tile_ring_tb.sv"]
+plusargs = ["+seed=1"]
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 

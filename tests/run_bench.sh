@@ -21,7 +21,7 @@ design = json.load(open(sys.argv[1]))
 entry = design
 for key in sys.argv[2:]:
     entry = entry.get(key) or []
-print("\n".join(entry))' "$DESIGN" "$@"
+print(entry if isinstance(entry, str) else "\n".join(entry))' "$DESIGN" "$@"
 }
 
 if [ $# -gt 0 ]; then
@@ -37,7 +37,14 @@ if [ -n "${RTL_FILES:-}" ]; then
 else
   mapfile -t rtl < <(design_list files)
 fi
-mapfile -t bench < <(design_list bench files)
+# BENCH_TOP and BENCH_FILES name another bench of the same design, such as
+# the tile's ring bench, in place of the design file's.
+BENCH_TOP=${BENCH_TOP:-$(design_list bench top)}
+if [ -n "${BENCH_FILES:-}" ]; then
+  read -r -a bench <<< "$BENCH_FILES"
+else
+  mapfile -t bench < <(design_list bench files)
+fi
 if [ -n "${RTL_DIR:-}" ]; then
   rtl=("${rtl[@]/#rtl\//$RTL_DIR/}")
   bench=("${bench[@]/#rtl\//$RTL_DIR/}")
@@ -53,7 +60,7 @@ mkdir -p "$BUILD_DIR/logs"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
        -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-MODDUP --x-initial unique --x-assign unique \
        -j "$JOBS" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" "${defines[@]}" \
-       --top-module swz_top_tb --Mdir "$BUILD_DIR/obj" -o bench \
+       --top-module "$BENCH_TOP" --Mdir "$BUILD_DIR/obj" -o bench \
        "${models[@]}" "${rtl[@]}" "${bench[@]}" > "$BUILD_DIR/logs/build.log" 2>&1; then
   grep -m 5 '%Error' "$BUILD_DIR/logs/build.log"
   echo "build failed, see $BUILD_DIR/logs/build.log"
