@@ -699,11 +699,14 @@ inputs at SS and the driver that holds it. Wires are taken at the platform's
 |                            |            | one drop of 123 um across the spine   |           |
 |                            |            | to the two tiles of its column        |           |
 +----------------------------+------------+---------------------------------------+-----------+
+| scan_en                    | 100        | scan-enable tree buffer beside the    | 36        |
+|                            |            | tile's pin                            |           |
++----------------------------+------------+---------------------------------------+-----------+
 | gnt_ok, gnt_sel_*,         | 50         | repeater (BUFx4 or stronger) within   | up to 14  |
 | core_rst, cold_rst         |            | 60 um of the tile's pin               |           |
 +----------------------------+------------+---------------------------------------+-----------+
 | ing_*, crd_return*, ring,  | 50         | port buffer (LVT BUFx2) in the strip  | about 6   |
-| scan and other inputs      |            | above the pin                         |           |
+| scan_in and other inputs   |            | above the pin                         |           |
 +----------------------------+------------+---------------------------------------+-----------+
 
 A lane tap drives 21.3 fF of drop wire and two pins. A BUFx4 at SS gives about
@@ -712,6 +715,10 @@ pin adds about 16 ps, which leaves a fifth of the bound for detours. The port
 buffer gives 38 ps into 5.76 fF. The grant nets run from the allocator at the
 middle of the spine to every tile, up to 300 um, so the 50 ps bound needs a
 repeater near each tile.
+
+scan_en is held by case analysis in both modes and no path times its edge. Its
+pin carries 36 fF inside the tile, and it takes the lanes' bound, which the
+smallest buffer meets at that load.
 
 The tile's SDC times every data input behind a BUFx4 loaded with the wire that
 gives its bound at SS, 32 fF on the lanes and 14.5 fF on the other inputs. The

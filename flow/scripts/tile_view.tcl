@@ -42,8 +42,12 @@ proc write_tile_view {directory tag} {
       error "tile view: the SDC sets no $name"
     }
   }
+  # scan_en is held by case analysis in both modes, so no path times its
+  # edge. Its pin carries about 36 fF, more than the smallest buffer drives
+  # within 50 ps, and repair_design stops on such a limit (RSZ-0090), so it
+  # takes the lanes' bound.
   set data_inputs [all_inputs -no_clocks]
-  set lane_inputs [get_ports bc_in_*]
+  set lane_inputs [get_ports {bc_in_* scan_en}]
 
   set_input_transition $::edge_transition $data_inputs
   set_input_transition $::lane_transition $lane_inputs
