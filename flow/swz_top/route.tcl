@@ -47,4 +47,5 @@ foreach corner [sta::scenes] {
 
 report_clock_tree route
 report_corner_timing route
+report_allocator_paths route
 report_cell_mix "Routed top"
