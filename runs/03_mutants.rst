@@ -143,18 +143,15 @@ configurations run their mutants in CI.
 Ring rules at the tile's ports
 ==============================
 
-The tile's design file now gives its bench a tile of its own. It defines
-SWZ_TILE_RING_BENCH for the top's bench and adds tb/swz_tile_ring_tb.sv and
-tb/swz_ring_hop_check.sv to its files. The top's design file does neither, so
-the top's bench is unchanged. In the ring run the added tile (tile_id 3) stands
-beside swz_top. The bench drives its ring_in with accesses to it, frames for
-other nodes and core, ring and cold resets in mid-access, and
-swz_ring_hop_check holds its ring ports to the Port and Register Interface,
-section 4.7. Every valid word must belong to a two-word frame, a word for
-another node must leave on ring_out one cycle later unchanged, and a response
-header must repeat its request and carry the error flag that the rules of
-section 6.3 give for the access as the tile performed it. The ring run ends
-when both parts of the bench have ended.
+The tile's configuration has an extra bench, tb/swz_tile_ring_tb.sv, in
+which the tile alone is the design. It drives the tile's ring_in with
+accesses to it, frames for other nodes and core, ring and cold resets in
+mid-access, and swz_ring_hop_check holds its ring ports to the Port and
+Register Interface, section 4.7. Every valid word must belong to a two-word
+frame, a word for another node must leave on ring_out one cycle later
+unchanged, and a response header must repeat its request and carry the
+error flag that the rules of section 6.3 give for the access as the tile
+performed it. It ends with BENCH PASS or BENCH FAIL and has a watchdog.
 
 The check cannot look at the tiles inside swz_top. In a copy of the project
 the design check of the tile's configuration refused a check wired to the
@@ -165,53 +162,54 @@ nets of swz_top, and a bind into swz_top from a trial file:
    fail bench/inside: 8 places where the bench reaches inside the design: tb/swz_top_tb.sv:2596 dut.tile_cold_rst, tb/swz_top_tb.sv:2597 dut.ring_rst, tb/swz_top_tb.sv:2599 dut.ring_valid, tb/swz_top_tb.sv:2600 dut.ring_first, tb/swz_top_tb.sv:2601 dut.ring_data and 3 more
    fail bench/inside: 1 places where the bench reaches inside the design: tb/swz_tile_ring_checks.sv:29 bind swz_top
 
-The added tile is accepted as a ninth copy. The bench check's note names
-five copies under dut "and 4 more".
+A first version put the ring bench into the top's bench as a ninth tile,
+enabled by a define in the tile's design file. The tile's sign-off then
+failed its power check, which measured the ninth tile, whose clock stands
+still in the workload. The extra bench replaced it, and the top's bench is
+as before.
 
 Mutant 102 shows at the ports only when a cold reset clears map_valid between
 the access and its response header, which can still leave the tile in the
 first cycle in which ring_rst is high. With ring_clk at the specification's
 10 ns a cold reset reaches cold_rst about one ring_clk cycle before ring_rst,
-as the top delivers it. At the 2.3 ns of the bench's other runs it comes
-later, so the added tile has a ring_clk of 10 ns of its own. Three trials write
-a locked register while map_valid is 1 and move the resets by one ring_clk
-cycle each. The run fails unless a response header has left after the cold
-reset cleared map_valid, and in the ring run one did:
+as the top delivers it, so the ring bench runs ring_clk at 10 ns. Three
+trials write a locked register while map_valid is 1 and move the resets by
+one ring_clk cycle each. The run fails unless a response header has left
+after the cold reset cleared map_valid, and one did:
 
 .. code-block:: text
 
    NOTE tile 3 ring ports: response header e602 left after a cold reset reached the tile, error 1 checked
+   SUMMARY tile ring bench: tile 3, 380 responses, 1 response headers after a cold reset, 0 errors
 
 The bad inputs are tests/cases/ring_error_flag_reload.patch, which reloads
 access_error in every clk cycle as mutant 102 does, and
 tests/cases/ring_idle_word_valid.patch, which puts the change of mutant 110
 into every node. ``make own-selftest-ring`` applies each to a copy of the RTL
-and runs the ring run of the tile's bench (``tests/run_bench.sh`` with
-DESIGN=designs/swz_tile.json), which must fail with these lines. CI runs it
-with the own checks.
+and runs the ring bench on it (``tests/run_bench.sh`` with BENCH_TOP and
+BENCH_FILES), which must fail with these lines. CI runs it with the own
+checks.
 
 .. code-block:: text
 
    ERROR 49853.700 ns: tile 3 ring ports: response header c602 has error 0 for a write of register 002 with data dc85, expected 1 (cold reset after the access)
    ERROR 133.700 ns: tile 3 ring ports: ring_out word 0000 valid outside a frame
 
-Both configurations were run on the RTL of commit 11688f0 and the bench of
-the working tree on commit 5eb9b3e, with two jobs:
-``signoff run signoff/swz_tile.toml --only lock,design,bench,mutants -j 2 --out /var/cache/yaounde-swz/ring/so_tile``
-and
-``signoff run signoff/swz_top.toml --only lock,design,bench,mutants -j 2 --out /var/cache/yaounde-swz/ring/so_top``.
-Both ended SIGNOFF PARTIAL with lock, design, bench and mutants passed. The
-tile's mutants check, with its items from report.json:
+The tile's full sign-off of run 11 counts the extra bench:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 501 s
-   all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
-   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   PASS  mutants      2 of 2 items passed, 2756 s
+           note: all: 100.0% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
 
-mutants.csv names test=ring as the run that caught mutant 102, and also
-mutants 97 and 108, which break the refusal of locked and unmapped registers.
-The top's mutants check:
+All 30 mutants were caught (27 by a failing run, 3 by a hang) and all 20
+control mutants. At a release only the design's own bench counts, and there
+mutant 102 survives again, at 95% against the bar of 70%.
+
+The top's mutants check was run with the ninth-tile version of the tile's
+bench, which did not touch the top's bench
+(``signoff run signoff/swz_top.toml --only lock,design,bench,mutants -j 2``):
 
 .. code-block:: text
 
@@ -220,16 +218,10 @@ The top's mutants check:
    all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
    control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
 
-Survivor 110 remains at the top, because the top's bench still sees only the
-top's ports, at which the mutant is equivalent, and the added tile is not
-part of the top's bench. The same change in every node fails the tile's bench
-(the second case above). The proved equivalents are mutants 26 and 104 of the
-top's draw.
-
-The table gives the figures before and after. The earlier ones are those of
-the single read check above, and the bench times come from
-``tests/run_bench.sh`` with two jobs, on design.json for the earlier tile
-bench (then the same as the top's) and on designs/swz_tile.json after.
+Survivor 110 remains at the top, because the top's bench sees only the top's
+ports, at which the mutant is equivalent. The same change in every node fails
+the ring bench (the second case above). The proved equivalents are mutants 26
+and 104 of the top's draw.
 
 +------------------------------+----------------+----------------+
 | Figure                       | Before         | After          |
@@ -242,23 +234,15 @@ bench (then the same as the top's) and on designs/swz_tile.json after.
 +------------------------------+----------------+----------------+
 | tile, all                    | 30 of 30       | 30 of 30       |
 +------------------------------+----------------+----------------+
-| tile, control                | 19 of 20       | 20 of 20       |
+| tile, control                | 19 of 20       | 20 of 20, 19   |
+|                              |                | by its own     |
+|                              |                | bench alone    |
 +------------------------------+----------------+----------------+
-| tile survivors               | 102            | none           |
-+------------------------------+----------------+----------------+
-| tile mutants check, -j 2     | 415 s          | 501 s          |
-+------------------------------+----------------+----------------+
-| top mutants check, -j 2      | 1083 s         | 1044 s         |
-+------------------------------+----------------+----------------+
-| tile bench, ring run         | 1.3 s          | 2.1 s          |
-+------------------------------+----------------+----------------+
-| tile bench, 12 runs          | 7.8 s          | 9.0 s          |
+| tile survivors               | 102            | none, 102 at a |
+|                              |                | release        |
 +------------------------------+----------------+----------------+
 
-``signoff run signoff/swz_tile.toml --only coverage`` gave 99.145% of lines
-(232 of 234) and 98% of branches (98 of 100) with the added tile, as before.
-``make own-selftest-ring`` took 126 s with two jobs, nearly all of it two
-builds of the bench, and adds that to CI's own checks. Not checked: the ring
-check judges neither t_node nor the data word of a read (the bench's register
-model compares that), the tiles inside swz_top are still not checked at their
-ports, and gatesim has not yet run the tile's bench with the added tile.
+Not checked: the ring check judges neither t_node nor the data word of a
+read (the bench's register model compares that), and the tiles inside
+swz_top are still not checked at their ports. Whether gatesim also runs the
+extra bench was not looked at.
