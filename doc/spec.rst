@@ -784,25 +784,26 @@ M5     vertical    0.120        0.072       5.4 um     outside the tiles
 
 The sizes follow from the current per bump. The block's power at the peak
 workload is 52.9 mW with the eight tiles' 3.7 mW each (run 09), 75.5 mA on
-each net at the TT supply of 0.70 V,
-and the 35 bumps of a net carry 2.16 mA each. The top's share of 1.8% is 12.6
-mV. The platform's extraction rules give M8 0.34 and M9 0.36 Ohm per square,
-so a 1.6 um strap has 0.21 Ohm per um on M8 and 0.22 Ohm per um on M9.
+each net at the TT supply of 0.70 V, and the 35 bumps of a net carry 2.16 mA
+each. The top's share of 1.8% is 12.6
+mV. The kit's sheet resistance of M7, M8 and M9 is 0.40 Ohm per square, so a
+1.6 um strap has 0.25 Ohm per um.
 
 A net's bumps lie 90 um apart along each of its straps, so an M8 strap is fed
 every 90 um and loaded along its whole length by the M7 straps below it, 24 uA
-per um. As a uniformly loaded wire fed at both ends, it drops 5.0 mV midway
+per um. As a uniformly loaded wire fed at both ends, it drops 6.0 mV midway
 between two bumps. The M9 straps feed the same midpoints from the bumps of the
 next rows and take off part of that drop. M7 carries 5.4 uA per um of its own
 strap over the 45 um between two M8 rows and drops about 1.0 mV. With the vias
-the estimate is 7 to 8 mV, about 1.1% of the supply, which leaves more than a third of
-the top's share for the load's uneven spread over the tiles. The earlier grid had
-this path for VDD alone and dropped 1.44% there (run 09).
+the estimate is 8 to 9 mV, about 1.2% of the supply, which leaves about a
+third of the top's share for the load's uneven spread. The earlier grid had
+this path for VDD alone and dropped 1.44% there (run 09). Because the drop
+of M8 dominates and M8 and M9 carry no signal, wider straps on those two
+layers are the way to more margin.
 
-M8 and M9 carry no signal, so their widths cost no routing. M7 is the spine's
-top signal layer, and its pairs take 1.41 um of every 10.8 um, 13% of its
-tracks. The M7 pitch is therefore kept, and the mesh's margin is made on M8
-and M9.
+M7 is the spine's top signal layer, and its pairs take 1.41 um of every 10.8
+um, 13% of its tracks. The M7 pitch is therefore kept, and the mesh's margin
+is made on M8 and M9.
 
 -------------------------
 10 Latency and throughput

@@ -67,8 +67,9 @@ for hold. Clocks are ideal before the clock tree.
 The worst setup paths at every stage run from gnt_sel_src through the
 crossbar's select decode into the egress flops, the path that the bound
 hurts most. The detailed route took 51 minutes at eight threads with 11.9
-GB and ended with no marker. The whole chain from synthesis to the three
-views took 1 h 17 min, against 1 h 52 min at six threads in run 08.
+GB and ended with no marker. The stages from synthesis to the three views
+add up to 1 h 18 min with the views side by side, against 1 h 52 min at six
+threads in run 08.
 
 +------------------------------+------------------+------------------+
 | Figure                       | run 08           | run 11           |
