@@ -78,5 +78,26 @@ Each run has a record of its own in this folder.
 |     |       |         |                 |          |             |          |          | 8 shorts  | 640.2 x 239.8 |
 |     |       |         |                 |          |             |          |          |           | um            |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 11  | tile  | 20da092 | clock tree      | +0.2     | 0.0         | +5.9     | not run  | not run   | 53.3%         |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 11  | tile  | 20da092 | global route    | -3.0     | -7.4        | +6.0     | 0        | not run   | 53.3%         |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 11  | tile  | 20da092 | detailed route  | -3.3     | -9.3        | +0.1     | 0        | 0 router  | 53.3%         |
+|     |       |         |                 |          |             |          |          | markers   |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 11  | tile  | 20da092 | ECO             | +2.1     | 0.0         | +4.3     | not run  | not run   | 53.3%         |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 11  | tile  | 20da092 | sign-off,       | +1.9     | 0.0         | +4.1     | not run  | 0 judged  | 53.3% of      |
+|     |       |         | SIGNOFF PASS    |          |             |          |          |           | 155.5 x 51.8  |
+|     |       |         |                 |          |             |          |          |           | um            |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 12  | top   | 5e96622 | clock tree,     | -17.6    | -26.3       | -4.1     | not run  | not run   | 73,627 cells  |
+|     |       |         | useful skew     |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 12  | top   | 5e96622 | global route,   | -31.6    | -40.7       | +4.7     | 0        | not run   | 73,683 cells  |
+|     |       |         | repaired        |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 
-Run 03 is the mutant analysis of the function checks and has no layout.
+Run 03 is the mutant analysis of the function checks and has no layout. Run
+10 is the schedule of `make signoff` from recorded stage times and built
+nothing. Run 12's stages up to global route read the tile of run 11.

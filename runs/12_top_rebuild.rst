@@ -1,0 +1,220 @@
+.. ============================================================================
+.. 12_top_rebuild.rst    Top rebuilt on bounded tile views, new grid and rows
+.. ============================================================================
+
+=====================================================================
+Run 12: top rebuilt on the bounded tile views, the new grid and rows
+=====================================================================
+
+The top was rebuilt from an empty build on the views of run 11, with three
+fixes for the misses of run 09 put into one run: rows cut one row above and
+below each tile (routing shorts), VSS and VDD strap pairs on M8 under each
+bump row (VSS drop), and useful skew on the allocator's flops (one-cycle
+allocation path). `make -j 3 TOP_THREADS=12 grt-top` built the stages up to
+global route on the flow of commit 5e96622, and `make TOP_THREADS=12
+route-top` the detailed route on commit 70fb19e. The routed ECO, final
+stages and sign-off of the top were not run in this session.
+
+1 Routing shorts
+================
+
+Sign-off's routing check of run 09 found eight shorts between the top's VSS
+on M2 and the tiles' M2 obstructions, at y = 181.445 um (tiles 0 to 3) and
+6.484 um (tiles 4 to 7). The top's rows abutted the tiles' long edges, so
+the followpin rails of M1 and M2 at those row boundaries ran the whole core
+width, and half of each rail's 18 nm width lay inside the tile, whose
+obstruction covers the whole outline on M1 and M2. tapcell now cuts the rows
+one row height above and below each tile.
+
+A query of every M1 and M2 supply box against the tiles' outlines on the
+grid stage (3_pdn) gives the figures below. The old floorplan was built
+again for the count.
+
+.. code-block:: text
+
+   halo 0 (run 09):   overlap VSS M2 y 181.431-181.449 x 0.54-639.684 ...
+                      M1/M2 supply boxes: 998, overlapping a tile: 32
+   halo of one row:   M1/M2 supply boxes: 990, overlapping a tile: 0
+
+Whether sign-off's routing check now finds no short is not known until the
+top's sign-off runs.
+
+2 Top grid
+==========
+
+Section 9.1 of the specification now derives the grid from the bumps. Each
+bump lands where a strap of its own net crosses one of its own net on M9 and
+on M8, and both nets take the same path down to M7. The estimate there is
+1.1% at peak, against the top's share of 1.8%.
+
+Sign-off's ir check needs a routed top (on the database of global route it
+stopped with "extraction found no routed net"). An own estimate stood in on
+the database of global route: a one-off OpenROAD session with the top's
+cells at the vectorless power of OpenSTA at TT (11.8 mW), each tile at its
+sign-off power of 3.706 mW, the kit's layer resistances as sign-off states
+them, and the 35 feed points of each net from signoff/swz_top.bumps.toml.
+The script was not committed, and its figures are not sign-off's.
+
+.. code-block:: text
+
+   Net              : VDD
+   Total power      : 4.15e-02 W
+   Worstcase IR drop: 1.01e-02 V
+   Percentage drop  : 1.45 %
+   Net              : VSS
+   Total power      : 4.15e-02 W
+   Worstcase IR drop: 9.25e-03 V
+   Percentage drop  : 1.32 %
+
+VSS now drops no more than VDD, where run 09 gave 3.76% against 1.44%. The
+worst drops are where each tile's current enters, 9 to 10 mV at tiles 4 to 7
+south of the spine, and 8.3 mV in the spine beside the allocator. The
+estimate's power is 41.5 mW against the 52.9 mW of run 09's workload, and
+the spine's share of it is about half of the workload's. Scaled by the
+whole power, VDD would reach about 1.85% and VSS 1.68%, at or just over the
+top's 1.8% share. Sign-off's figure on the routed top decides. If it is
+over, M8 and M9 straps of twice the width carry no routing cost and halve
+the drop of M8, which section 9.1 finds to dominate.
+
+3 Tile views at the bounds
+==========================
+
+The views of run 11 hold a max_transition of 50 ps on every tile input and
+100 ps on the lanes. Repair at placement meets them with 27,302 buffers, against 11,580 in run
+06, and the top has 73,683 cells after global route, against 51,787.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 11451 slew violations.
+   [INFO RSZ-0037] Found 2993 long wires.
+   [INFO RSZ-0038] Inserted 27302 buffers in 11464 nets.
+
+The first global route stopped in repair_design:
+
+.. code-block:: text
+
+   [ERROR RSZ-0090] Max transition time from SDC is 50.000ps. Best achievable transition time is 51.596ps with a load of 35.88fF
+
+The tiles' scan_en pins carry 35.9 fF, and repair_design refuses a limit
+that the smallest buffer cannot meet at the load. A second pass with the
+functional nets first stopped the same way. scan_en is held by case
+analysis in both modes at both levels, so no path times its edge, and it
+now takes the lanes' bound of 100 ps (specification, section 8.5). Only the
+views changed, and the top's stages from scan stitching on were built
+again.
+
+4 Allocator
+===========
+
+4.1 Useful skew
+---------------
+
+The clock stage puts two BUFx4 after the tree's leaf in front of every
+allocator flop, 296 buffers on 148 leaf nets. The allocator's one-cycle
+paths from the tiles' request registers then pass at global route, and the
+grants into the far tiles fail instead.
+
++--------------------------------+------------------+------------------+
+| Figure at SS                   | run 06           | run 12           |
++================================+==================+==================+
+| setup WNS after the clock tree | -154.9 ps        | -17.6 ps         |
++--------------------------------+------------------+------------------+
+| setup WNS at global route      | -184.5 ps        | -31.6 ps         |
++--------------------------------+------------------+------------------+
+| setup TNS at global route      | -3,573.9 ps      | -40.7 ps         |
++--------------------------------+------------------+------------------+
+| failing endpoints at global    | not recorded     | 2                |
+| route                          |                  |                  |
++--------------------------------+------------------+------------------+
+| worst allocator endpoint at    | -67.4 ps         | +0.2 ps          |
+| global route                   |                  |                  |
++--------------------------------+------------------+------------------+
+| hold WNS at FF at global route | -1.0 ps          | +4.7 ps          |
++--------------------------------+------------------+------------------+
+
+The two misses are gnt_sel_src bits of slices 9 and 10 into tile 3, the far
+east tile, at -31.6 and -9.1 ps. The flops that launch them are also the
+ends of the allocation path, which passes into them by +0.6 ps at worst, so
+moving their clock cannot repair both. The two cycles together are about
+31 ps short for the slices of the far tiles.
+
+4.2 Breakdown of the one-cycle path
+-----------------------------------
+
+The table splits the path from tile 3's req_slice[3] into gnt_ok[4], the
+worst gnt_ok path at global route (+0.3 ps), into its stages. Each figure is
+the arrival difference over the stage, wires included.
+
++------------------------------------------+------------+----------------+
+| Stage                                    | Delay (ps) | Cells          |
++==========================================+============+================+
+| clock to the tile's clk pin              | 347.6      | top tree       |
++------------------------------------------+------------+----------------+
+| tile clock to req_slice (view arc)       | 395.5      | tile's tree,   |
+|                                          |            | flop, output   |
++------------------------------------------+------------+----------------+
+| spine wire to the allocator              | 219.1      | 3 x BUFx16f    |
++------------------------------------------+------------+----------------+
+| slice decode and request qualification   | 139.8      | BUFx2 (fanout  |
+|                                          |            | 10), NOR2,     |
+|                                          |            | AND5x2         |
++------------------------------------------+------------+----------------+
+| least-recently-granted pick              | 140.8      | AO32, AOI221,  |
+|                                          |            | AND5x2         |
++------------------------------------------+------------+----------------+
+| grant OR and gnt_ok input                | 178.9      | OR5, OR5, OA21 |
++------------------------------------------+------------+----------------+
+| setup and uncertainty                    | 47.7       |                |
++------------------------------------------+------------+----------------+
+| capture clock at the allocator flop      | 580.8      | top tree with  |
+|                                          |            | 8 delay        |
+|                                          |            | buffers, then  |
+|                                          |            | 2 x BUFx4 skew |
++------------------------------------------+------------+----------------+
+
+The skew buffers give 55.5 ps of the capture clock. Without them the path
+would miss by about 55 ps at global route, close to run 06's -67.4 ps. The
+spine wire takes a quarter of the cycle, and decode, pick and OR take
+another half. Decoding the five-bit slice in the tile's broadcast register
+would take the decode stage off this path and give the grant side the room
+that the skew now takes from it. That is a change of the RTL and of the
+tile's interface, which needs the review of the plan, and was not made.
+
+5 Placed views are not fit for the top's clock tree
+===================================================
+
+A trial before the tile was routed read the placed tile's views (from the
+tile's scan stage, so that scan_out has an arc). Their clock arcs start at
+the tile's clk pin with an unbuilt tree inside, and the top's clock tree,
+which balances its flops against the tiles' insertion delay, came out at
+2.0 to 2.6 ns. Its timing was meaningless, and the trial was stopped after
+the raw global route, which had no overflow. Placed views serve the top's
+constraint checks in CI and nothing that needs the tile's clock.
+
+6 Detailed route
+================
+
+The detailed route ran at twelve threads and had not ended when this record
+was written. Its first pass ended with 18,165 markers at 29 GB.
+
+7 Stage times
+=============
+
+The table gives each stage's wall time and peak memory from its log, at
+twelve threads.
+
++----------------------+---------------+--------------+
+| Stage                | Wall time     | Peak memory  |
++======================+===============+==============+
+| synthesis            | 70 s          | 0.4 GB       |
++----------------------+---------------+--------------+
+| floorplan to pins    | 89 s          | 0.6 GB       |
++----------------------+---------------+--------------+
+| placement            | 9 min 3 s     | 4.0 GB       |
++----------------------+---------------+--------------+
+| scan stitching       | 84 s          | 1.4 GB       |
++----------------------+---------------+--------------+
+| clock tree           | 15 min 23 s   | 1.6 GB       |
++----------------------+---------------+--------------+
+| global route         | 11 min 4 s    | 3.5 GB       |
++----------------------+---------------+--------------+
