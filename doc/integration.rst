@@ -18,13 +18,14 @@ YAOUNDE-SWZ Port and Register Interface, cited here as the Interface, and the
 design in the YAOUNDE-SWZ Write-Request Crossbar Specification, cited here as
 the Specification.
 
-The tile is signed off (SIGNOFF PASS, run 08). The top is not. Its first
-sign-off run ended with SIGNOFF FAIL on slack, static IR drop and routing (run
-09), and section 12 lists the open items with their figures. Each figure in
-these notes names the run in runs/ that made it. The tile's constraints and
-views and the top's floorplan, grid, clock tree stage and ECO stage have
-changed since runs 08 and 09, and the release run that rebuilds and signs off
-both levels with them has not been made.
+The tile is signed off at the input transition bounds of the Specification,
+section 8.5 (SIGNOFF PASS, run 11). The top is not. Its last sign-off run
+ended with SIGNOFF FAIL on slack, static IR drop and routing (run 09), and
+section 12 lists the open items with their figures. Each figure in these
+notes names the run in runs/ that made it. The top's floorplan, grid, clock
+tree stage and ECO stage have changed since run 09, and the top was rebuilt
+with them up to detailed route (run 12) but not signed off. The release run
+that rebuilds and signs off both levels has not been made.
 
 --------------
 2 Die and pins
@@ -437,8 +438,13 @@ it solved by 1.25, which on a linear grid equals the drop at 1.25 times that
 power, and judge each level against its share and the sum against 3%.
 
 The table gives each level's worst drop in percent of the supply. The top's
-figures come from the grid of run 09 and its bump file (commit 4cf18d7), not
-from the grid of section 3.3, whose drop has not been measured.
+sign-off figures come from the grid of run 09 and its bump file (commit
+4cf18d7). The grid of section 3.3 has only an own estimate (run 12), with
+the top's cells at OpenSTA's vectorless power and the tiles at their
+sign-off power, 41.5 mW in all against the workload's 52.9 mW. It is not
+sign-off's figure, and its rows give no value at 1.25 times peak. The tile's
+sign-off of run 11 gives 0.13% at peak on either rail, and its IR maps have
+not been made again.
 
 +-----------------+-----------+------------+-------------+-----------------------+--------------+
 | Level and rail  | At 1.25 x | Limit at   | At peak     | Place of the worst    | Run          |
@@ -457,8 +463,11 @@ from the grid of section 3.3, whose drop has not been measured.
 |                 |           |            | 26.3 mV     | g_tile[6].u_tile at   | grid         |
 |                 |           |            |             | (400.032, 34.29) um   |              |
 +-----------------+-----------+------------+-------------+-----------------------+--------------+
-| top, both       | not yet   | 2.25%      | not yet     | not yet measured      | release run, |
-| rails, M8 pairs | measured  |            | measured    |                       | not yet made |
+| top, VDD, M8    | not yet   | 2.25%      | 1.45% at    | where tile 5's        | 12, own      |
+| pairs           | measured  |            | 41.5 mW     | current enters        | estimate     |
++-----------------+-----------+------------+-------------+-----------------------+--------------+
+| top, VSS, M8    | not yet   | 2.25%      | 1.32% at    | where tile 6's        | 12, own      |
+| pairs           | measured  |            | 41.5 mW     | current enters        | estimate     |
 +-----------------+-----------+------------+-------------+-----------------------+--------------+
 | tile and top    | 4.874%    | 3.0%       |             |                       | 08 and 09,   |
 | added, worst    |           |            |             |                       | earlier grid |
@@ -468,7 +477,8 @@ from the grid of section 3.3, whose drop has not been measured.
 At 1.25 times peak the sum of 4.874% is over the 3% limit, and the top's VSS
 alone is over its share. On the grid of run 09 each VSS bump's current ran
 22.5 um along M9 to the nearest VSS strap of M8, and the largest VSS segment
-carried 4.0 mA on M9 beside a bump. The M8 pairs give both nets the same path.
+carried 4.0 mA on M9 beside a bump. The M8 pairs give both nets the same path, and in the own estimate VSS drops
+no more than VDD.
 The whole sign-off run of run 09 had first read a bump file of an earlier die
 and gave 5.72% on VSS. The rerun of the IR check alone above supersedes it.
 
@@ -721,50 +731,57 @@ signoff/pending.
 +----------------------+------------------------------------------+------------------------+
 | Item                 | Figure                                   | State                  |
 +======================+==========================================+========================+
-| Top setup, func, SS  | -92.1 ps at u_allocator.gnt_ok[6], 62    | Useful skew on the     |
-|                      | endpoints, TNS -1,182 ps, on the path    | allocator's flops is   |
-|                      | from the farthest tiles' req_slice       | in the clock tree      |
-|                      | through the credit check (run 09)        | stage, not yet run.    |
+| Top setup, func, SS  | -92.1 ps at u_allocator.gnt_ok[6], 62    | With useful skew the   |
+|                      | endpoints, TNS -1,182 ps, on the path    | allocator passes at    |
+|                      | from the farthest tiles' req_slice       | global route and 2     |
+|                      | through the credit check (run 09)        | grant selects into     |
+|                      |                                          | tile 3 miss by 31.6 ps |
+|                      |                                          | (run 12). Slice decode |
+|                      |                                          | in the tile is left.   |
 +----------------------+------------------------------------------+------------------------+
-| Top hold, FF, func   | -5.3 ps at ing7_valid into tile 7, 3     | A delay cell at each   |
-| and shift            | endpoints. Flat timing gives +2.8 ps     | tile pin within 3 ps   |
-|                      | there (run 09).                          | of hold is in the ECO  |
-|                      |                                          | stage, not yet run.    |
+| Top hold, FF, func   | -5.3 ps at ing7_valid into tile 7, 3     | +4.7 ps at global      |
+| and shift            | endpoints. Flat timing gives +2.8 ps     | route (run 12). The    |
+|                      | there (run 09).                          | ECO's delay cells at   |
+|                      |                                          | tile pins have not     |
+|                      |                                          | run.                   |
 +----------------------+------------------------------------------+------------------------+
-| Flat timing, setup,  | -96.7 ps, TNS -21,067.9 ps, 1,377        | The transition bounds  |
-| func, SS             | endpoints, where the views give 62. 11   | of the Specification,  |
-|                      | of them start at ing<t>_valid. Slow      | section 8.5, are in    |
-|                      | edges of 80 to 375 ps reach 6,446 tile   | the tile's SDC and     |
-|                      | pins (run 09).                           | views. The views and   |
-|                      |                                          | the top are not yet    |
-|                      |                                          | rebuilt on them.       |
+| Flat timing, setup,  | -96.7 ps, TNS -21,067.9 ps, 1,377        | The tile is signed off |
+| func, SS             | endpoints, where the views give 62. Slow | at the bounds of the   |
+|                      | edges of 80 to 375 ps reach 6,446 tile   | Specification, section |
+|                      | pins (run 09).                           | 8.5 (run 11), and the  |
+|                      |                                          | top repairs to them    |
+|                      |                                          | (run 12). Not run      |
+|                      |                                          | since.                 |
 +----------------------+------------------------------------------+------------------------+
-| Top routing, shorts  | 8, one for each tile, between the top's  | The floorplan now cuts |
-|                      | VSS on M2 and the tile's M2 obstruction  | the top's rows one row |
-|                      | at the middle of the tile's width, at y  | above and below each   |
-|                      | = 181.445 um (tiles 0 to 3) and 6.484 um | tile. Not yet built.   |
-|                      | (tiles 4 to 7) (run 09)                  |                        |
+| Top routing, shorts  | 8, one for each tile, between the top's  | The rows stop one row  |
+|                      | VSS on M2 and the tile's M2 obstruction, | from each tile, and no |
+|                      | at y = 181.445 um (tiles 0 to 3) and     | M1 or M2 supply box    |
+|                      | 6.484 um (tiles 4 to 7) (run 09)         | overlaps a tile (run   |
+|                      |                                          | 12). The routing check |
+|                      |                                          | has not run since.     |
 +----------------------+------------------------------------------+------------------------+
-| Static IR drop, top  | 3.76% at peak against 1.8%, and 4.703%   | M8 pairs under each    |
-| VSS                  | at 1.25 x peak, 4.874% with the tile     | bump row and the new   |
-|                      | against 3% (run 09, earlier grid)        | bump file are in the   |
-|                      |                                          | grid. Not yet          |
-|                      |                                          | measured.              |
+| Static IR drop, top  | 3.76% at peak against 1.8%, and 4.703%   | M8 pairs in the grid.  |
+| VSS                  | at 1.25 x peak, 4.874% with the tile     | Own estimate VDD       |
+|                      | against 3% (run 09, earlier grid)        | 1.45%, VSS 1.32% at    |
+|                      |                                          | 41.5 mW (run 12).      |
+|                      |                                          | Sign-off not run.      |
 +----------------------+------------------------------------------+------------------------+
-| IR maps in the       | make ir-maps writes the four maps to     | open                   |
-| hand-off             | build/own/ir_maps, and make handoff does |                        |
+| IR maps in the hand- | make ir-maps writes the four maps to     | open                   |
+| off                  | build/own/ir_maps, and make handoff does |                        |
 |                      | not collect them                         |                        |
 +----------------------+------------------------------------------+------------------------+
-| Sign-off in one run  | tile SIGNOFF PASS (run 08), top SIGNOFF  | make signoff from a    |
+| Sign-off in one run  | tile SIGNOFF PASS (run 11), top SIGNOFF  | make signoff from a    |
 |                      | FAIL on slack, ir and routing with 26    | clean checkout, the    |
 |                      | checks passed (run 09)                   | release run, has not   |
 |                      |                                          | been made.             |
 +----------------------+------------------------------------------+------------------------+
-| DRC coverage         | the kit's deck ran on 312 of the top's   | sampled by the         |
-|                      | 1,560 windows (run 09) and on 36 of the  | sign-off command       |
-|                      | tile's 96 (run 08)                       |                        |
+| DRC coverage         | the kit's deck ran on 312 of the top's   | sampled by the sign-   |
+|                      | 1,560 windows (run 09) and on 36 of the  | off command            |
+|                      | tile's 96 (run 11)                       |                        |
 +----------------------+------------------------------------------+------------------------+
-| Testbench            | tile mutant 102 and top mutant 110       | listed in the README   |
-|                      | survive, both equivalent at the top's    |                        |
-|                      | ports (run 03)                           |                        |
+| Testbench            | top mutant 110 survives, equivalent at   | listed in the README   |
+|                      | the top's ports; tile mutant 102 is      |                        |
+|                      | caught by the tile's ring bench and      |                        |
+|                      | survives by the design's own bench alone |                        |
+|                      | (runs 03, 11)                            |                        |
 +----------------------+------------------------------------------+------------------------+

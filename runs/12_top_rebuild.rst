@@ -27,8 +27,8 @@ obstruction covers the whole outline on M1 and M2. tapcell now cuts the rows
 one row height above and below each tile.
 
 A query of every M1 and M2 supply box against the tiles' outlines on the
-grid stage (3_pdn) gives the figures below. The old floorplan was built
-again for the count.
+grid stage (3_pdn) gives the figures below. The floorplan with the old halo
+was built again for the count, from the same synthesis.
 
 .. code-block:: text
 
@@ -45,7 +45,7 @@ top's sign-off runs.
 Section 9.1 of the specification now derives the grid from the bumps. Each
 bump lands where a strap of its own net crosses one of its own net on M9 and
 on M8, and both nets take the same path down to M7. The estimate there is
-1.1% at peak, against the top's share of 1.8%.
+1.2% at peak, against the top's share of 1.8%.
 
 Sign-off's ir check needs a routed top (on the database of global route it
 stopped with "extraction found no routed net"). An own estimate stood in on

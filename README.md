@@ -67,7 +67,7 @@ Done in this round and not yet signed off at the top:
   supply box overlaps a tile on the grid stage (run 12).
 - The top's grid has VSS and VDD strap pairs on M8 under each bump row as on
   M9 under each column, so both nets take the same path from the bumps
-  (specification, section 9.1, estimate 1.1% at peak).
+  (specification, section 9.1, estimate 1.2% at peak).
   Sign-off's ir check needs a routed top and has not run on it. An own
   vectorless estimate at global route gives VDD 1.45% and VSS 1.32% at
   41.5 mW, about 1.85% and 1.68% scaled to the workload's 52.9 mW (run
