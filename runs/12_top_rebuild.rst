@@ -103,6 +103,11 @@ now takes the lanes' bound of 100 ps (specification, section 8.5). Only the
 views changed, and the top's stages from scan stitching on were built
 again.
 
+After the repair at global route, report_check_types with -max_slew,
+-max_capacitance and -max_fanout lists no violator, so every tile pin sees
+an edge within its bound on global-route parasitics. Whether the routed
+wires keep it is for the ECO and sign-off's electrical check.
+
 4 Allocator
 ===========
 
@@ -194,10 +199,83 @@ constraint checks in CI and nothing that needs the tile's clock.
 6 Detailed route
 ================
 
-The detailed route ran at twelve threads and had not ended when this record
-was written. Its first pass ended with 18,165 markers at 29 GB.
+`make TOP_THREADS=12 route-top` took 1 h 56 min at twelve threads with a
+peak of 32.3 GB, against 2 h 37 min at eight threads in run 07, and ended
+with no router marker (18,165 markers after the first pass, 2,612 after the
+second). On the extracted wires:
 
-7 Stage times
+.. code-block:: text
+
+   ---- route
+     corner    setup WNS    setup TNS   hold WNS     hold TNS
+     slow          -42.9      -2219.9        7.8          0.0
+     fast          201.3          0.0       -8.5        -31.8
+
+The routed top misses setup on spine lanes into tiles 7 and 3 (worst -42.9
+ps), on the allocator's flops (-35.6 ps at squash[6]) and on a few grant
+selects, and hold at FF on ing_valid into the tiles (-8.5 ps). Run 07's
+routed top, before any ECO, read -169.7 ps, -5,967.4 ps and -22.6 ps. The
+routed ECO, which repairs these and puts the delay cells at the tile pins,
+was not run.
+
+7 Views against flat timing
+===========================
+
+Flat timing was run on the global route of this run, to compare the tiles'
+views with the flat netlist before the routed stages. A one-off session
+routed the saved database of global route again and wrote the top's
+netlist and estimated parasitics (estimate_parasitics -spef_file), and
+scripts/flat_timing.tcl read them with the tiles' final netlist and SPEF.
+The fresh route reads worse than the stage's own, -97.2 ps with the views
+against -31.6 ps, so the figures below compare the two methods on the same
+wires and are no measure of the design. A second one-off session took the
+ten worst tile pins of each kind with the views and timed the worst path
+through each pin flat.
+
+.. code-block:: text
+
+   FAIL  setup_slow       WNS -93.9 ps, TNS -18036.2 ps
+   PASS  hold_slow        WNS 22.1 ps, TNS 0.0 ps
+
++--------------------------+--------------+-----------------+----------------+
+| Kind, ten worst pins     | Views (ps)   | Flat (ps)       | Largest gap    |
++==========================+==============+=================+================+
+| lanes, setup at SS       | -93.7 to     | -93.9 to -53.1  | 4.3 ps, flat   |
+|                          | -51.9        |                 | better         |
++--------------------------+--------------+-----------------+----------------+
+| grant selects, setup at  | -27.6 to     | -38.7 to -5.2   | 20.6 ps, views |
+| SS                       | +2.4         |                 | better on 9 of |
+|                          |              |                 | 10             |
++--------------------------+--------------+-----------------+----------------+
+| ing_valid, setup at SS   | -16.7 to     | -14.5 to +13.9  | 2.2 ps, flat   |
+| (8 pins)                 | +12.2        |                 | better         |
++--------------------------+--------------+-----------------+----------------+
+| ing_valid, hold at FF    | +14.5 to     | +10.0 to +22.5  | 4.5 ps, views  |
+| (8 pins)                 | +26.7        |                 | better         |
++--------------------------+--------------+-----------------+----------------+
+| lanes, hold at FF        | +59.9 to     | +55.0 to +60.4  | 5.5 ps, views  |
+|                          | +63.8        |                 | better         |
++--------------------------+--------------+-----------------+----------------+
+
+With the bounds in both levels, lanes and ing_valid agree within 5 ps,
+where the routed top of run 07 gave 48 ps on a lane (-58.6 ps with the view
+against -106.9 ps flat, run 09). The slews at the pins are far inside the bounds (15 to 26 ps on the
+grant selects, 38 ps on the worst lane, 34 ps on ing_valid), so no bound is
+broken. The gaps over 10 ps are the grant selects, where the views read 15
+to 21 ps better than flat. The likely cause is clock reconvergence credit:
+the tile's input budgets hang on a register clock pin inside the tile, so
+in the tile's session the launch and capture clocks share the tile's own
+tree, and a view that keeps that credit in its setup value gives it again at
+the top, where the launch comes from the allocator's flops. Why the lanes,
+whose budgets hang on the same kind of pin, show no such gap was not found,
+and neither cause was checked, for example by writing one view with the
+credit turned off. The hold figures now read slightly better with the views,
+the other way round from run 09, so these data do not point to credit
+missing from a view as the cause of the earlier hold gap (-12.9 ps with the
+view against +29.4 ps flat). That gap came with slow edges at the pins,
+which the bounds now remove.
+
+8 Stage times
 =============
 
 The table gives each stage's wall time and peak memory from its log, at
@@ -217,4 +295,6 @@ twelve threads.
 | clock tree           | 15 min 23 s   | 1.6 GB       |
 +----------------------+---------------+--------------+
 | global route         | 11 min 4 s    | 3.5 GB       |
++----------------------+---------------+--------------+
+| detailed route       | 1 h 56 min    | 32.3 GB      |
 +----------------------+---------------+--------------+

@@ -97,6 +97,9 @@ Each run has a record of its own in this folder.
 | 12  | top   | 5e96622 | global route,   | -31.6    | -40.7       | +4.7     | 0        | not run   | 73,683 cells  |
 |     |       |         | repaired        |          |             |          |          |           |               |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 12  | top   | 70fb19e | detailed route  | -42.9    | -2,219.9    | -8.5     | 0        | 0 router  | 49.6%         |
+|     |       |         |                 |          |             |          |          | markers   |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 
 Run 03 is the mutant analysis of the function checks and has no layout. Run
 10 is the schedule of `make signoff` from recorded stage times and built

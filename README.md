@@ -86,18 +86,23 @@ Open:
   recorded: repair at global route (-67.4 ps, run 06), repair_timing on the
   routed top (run 09), and useful skew (run 12), with which the allocator's
   paths pass at global route and two grant selects into tile 3 miss by
-  31.6 ps, because the flops that end one path start the other.
+  31.6 ps, because the flops that end one path start the other. After
+  detailed route, before the ECO, the top reads -42.9 ps on spine lanes
+  into tiles 7 and 3 and -35.6 ps on the allocator (run 12).
   Decoding the slice in the tile's broadcast register would take a stage off
   the path. It changes the RTL and the tile's interface and needs the
   review of the plan, and was not started.
 - Top hold at FF: -5.3 ps on ing_valid into tile 7 at the last sign-off
-  (run 09). Global route of run 12 reads +4.7 ps, and the ECO now puts a
-  delay cell at any tile pin within 3 ps of hold. The ECO has not run.
+  (run 09). Global route of run 12 reads +4.7 ps and detailed route -8.5
+  ps, and the ECO now puts a delay cell at any tile pin within 3 ps of
+  hold. The ECO has not run.
 - Flat timing across the hierarchy failed setup by 96.7 ps (run 09), on
-  lanes and grant selects that the views of an ideal edge passed. The
-  bounds are now in both levels, and flat timing has not run since. The
-  comparison of the ten worst endpoints of each kind by view and flat, and
-  the question of clock reconvergence credit inside a view, are open.
+  lanes and grant selects that the views of an ideal edge passed. With the
+  bounds in both levels, a comparison on run 12's global route finds views
+  and flat within 5 ps on lanes and ing_valid, and 15 to 21 ps better with
+  the views on grant selects, where clock reconvergence credit kept inside
+  a view is the likely, unchecked cause. Flat timing of a routed, final top
+  has not run.
 - Sign-off's routing and ir checks have not run on the new rows and grid,
   nor have the IR maps.
 - `make signoff` has not run from an empty build to its end. Its critical
@@ -122,8 +127,8 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +1.9 ps at sign-off; top -92.1 ps at sign-off (allocator), -96.7 ps flat (run 09); top -31.6 ps at global route, 2 endpoints (run 12) | runs 09, 11, 12 | met at the tile, open at the top |
-| Hold at SS and FF | 0 ps | tile +4.1 ps at sign-off; top -5.3 ps at FF at sign-off, +2.8 ps flat (run 09); +4.7 ps at global route (run 12) | runs 09, 11, 12 | met at the tile, open at the top |
+| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +1.9 ps at sign-off; top -92.1 ps at sign-off (allocator), -96.7 ps flat (run 09); top -31.6 ps at global route, 2 endpoints, -42.9 ps after detailed route before the ECO (run 12) | runs 09, 11, 12 | met at the tile, open at the top |
+| Hold at SS and FF | 0 ps | tile +4.1 ps at sign-off; top -5.3 ps at FF at sign-off, +2.8 ps flat (run 09); +4.7 ps at global route, -8.5 ps after detailed route before the ECO (run 12) | runs 09, 11, 12 | met at the tile, open at the top |
 | Uncertainty and derates | 25 ps setup, 8 ps hold, 5% | in every SDC and stage; sign-off's sdc check passes at both levels | flow/constraints, runs 09, 11 | met |
 | Port budgets | ing 440, egr 400, crd 360 ps, ring 4 ns | both levels' budgets pass sign-off's sdc, clocks and constrained checks | runs 09, 11 | met |
 | Tile input transitions | 100 ps lanes and scan_en, 50 ps others (section 8.5) | tile signed off at them; views hold them as max_transition | run 11 | met at the tile |
@@ -132,7 +137,7 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 | Tile utilization | 54% | 53.3% on the final tile | run 11 | met |
 | Channels between tiles | at most 10 um, no cells | 4.32 um with keep-outs, no cells, on the final top | runs 06, 09, channel check | met |
 | Tile layers | M1 to M6 | routed on M1 to M6, sign-off routing check passes | run 11 | met |
-| Top layers | M1 to M7, M8 and M9 power | routed on M2 to M7, grid M7 to M9; sign-off's routing check found 8 VSS shorts (run 09), whose cause is removed (run 12) | runs 09, 12 | open |
+| Top layers | M1 to M7, M8 and M9 power | routed on M2 to M7 with no router marker, grid M7 to M9; sign-off's routing check found 8 VSS shorts (run 09), whose cause is removed (run 12) | runs 09, 12 | open |
 | SLVT share | at most 25% per level | tile 7.8% (run 11), top 7.3% final (run 09), 4.4% at global route (run 12) | vt-share check, runs 09, 11, 12 | met |
 | Scan | full scan, chains of at most 1,000 | tile 7 chains of 795/796 on clk, 1 of 52 on ring_clk; top 4 of 961 on clk, 1 of 77 on ring_clk; shift simulation passes all 8 tile and 69 top chains | runs 08, 09, scan-shift check | met |
 | Static IR drop | 3% at 1.25 x peak (tile 0.6%, top 1.8% at peak) | tile 0.13% at peak (run 11); top VSS 3.76% at peak, 4.703% at 1.25 x peak on the earlier grid (run 09); own estimate on the new grid VDD 1.45%, VSS 1.32% at 41.5 mW (run 12) | runs 09, 11 | met at the tile, open at the top |
