@@ -439,12 +439,11 @@ power, and judge each level against its share and the sum against 3%.
 
 The table gives each level's worst drop in percent of the supply. The top's
 sign-off figures come from the grid of run 09 and its bump file (commit
-4cf18d7). The grid of section 3.3 has only an own estimate (run 12), with
-the top's cells at OpenSTA's vectorless power and the tiles at their
-sign-off power, 41.5 mW in all against the workload's 52.9 mW. It is not
-sign-off's figure, and its rows give no value at 1.25 times peak. The tile's
-sign-off of run 11 gives 0.13% at peak on either rail, and its IR maps have
-not been made again.
+4cf18d7). The grid of section 3.3 was measured by sign-off's ir check alone
+on the routed top of run 12 before its ECO, at 56.4 mW of workload power.
+Its IR maps at 1.25 times peak have not been made. The tile's sign-off of
+run 11 gives 0.13% at peak on either rail, and its IR maps have not been
+made again.
 
 +-----------------+-----------+------------+-------------+-----------------------+--------------+
 | Level and rail  | At 1.25 x | Limit at   | At peak     | Place of the worst    | Run          |
@@ -463,11 +462,11 @@ not been made again.
 |                 |           |            | 26.3 mV     | g_tile[6].u_tile at   | grid         |
 |                 |           |            |             | (400.032, 34.29) um   |              |
 +-----------------+-----------+------------+-------------+-----------------------+--------------+
-| top, VDD, M8    | not yet   | 2.25%      | 1.45% at    | where tile 5's        | 12, own      |
-| pairs           | measured  |            | 41.5 mW     | current enters        | estimate     |
+| top, VDD, M8    | not yet   | 2.25%      | 1.50%,      | g_tile[5].u_tile at   | 12, routed   |
+| pairs           | measured  |            | 10.5 mV     | (240.192, 33.906) um  | before ECO   |
 +-----------------+-----------+------------+-------------+-----------------------+--------------+
-| top, VSS, M8    | not yet   | 2.25%      | 1.32% at    | where tile 6's        | 12, own      |
-| pairs           | measured  |            | 41.5 mW     | current enters        | estimate     |
+| top, VSS, M8    | not yet   | 2.25%      | 1.36%,      | g_tile[6].u_tile at   | 12, routed   |
+| pairs           | measured  |            | 9.5 mV      | (400.032, 34.290) um  | before ECO   |
 +-----------------+-----------+------------+-------------+-----------------------+--------------+
 | tile and top    | 4.874%    | 3.0%       |             |                       | 08 and 09,   |
 | added, worst    |           |            |             |                       | earlier grid |
@@ -477,8 +476,8 @@ not been made again.
 At 1.25 times peak the sum of 4.874% is over the 3% limit, and the top's VSS
 alone is over its share. On the grid of run 09 each VSS bump's current ran
 22.5 um along M9 to the nearest VSS strap of M8, and the largest VSS segment
-carried 4.0 mA on M9 beside a bump. The M8 pairs give both nets the same path, and in the own estimate VSS drops
-no more than VDD.
+carried 4.0 mA on M9 beside a bump. The M8 pairs give both nets the same path, and on the new grid VSS drops
+1.36% and VDD 1.50% at peak (run 12).
 The whole sign-off run of run 09 had first read a bump file of an earlier die
 and gave 5.72% on VSS. The rerun of the IR check alone above supersedes it.
 
@@ -761,10 +760,11 @@ signoff/pending.
 |                      |                                          | has not run since.     |
 +----------------------+------------------------------------------+------------------------+
 | Static IR drop, top  | 3.76% at peak against 1.8%, and 4.703%   | M8 pairs in the grid.  |
-| VSS                  | at 1.25 x peak, 4.874% with the tile     | Own estimate VDD       |
-|                      | against 3% (run 09, earlier grid)        | 1.45%, VSS 1.32% at    |
-|                      |                                          | 41.5 mW (run 12).      |
-|                      |                                          | Sign-off not run.      |
+| VSS                  | at 1.25 x peak, 4.874% with the tile     | Sign-off's ir check    |
+|                      | against 3% (run 09, earlier grid)        | alone on the routed    |
+|                      |                                          | top: VDD 1.50%, VSS    |
+|                      |                                          | 1.36% (run 12). IR     |
+|                      |                                          | maps not made.         |
 +----------------------+------------------------------------------+------------------------+
 | IR maps in the hand- | make ir-maps writes the four maps to     | open                   |
 | off                  | build/own/ir_maps, and make handoff does |                        |

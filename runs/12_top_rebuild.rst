@@ -76,6 +76,27 @@ top's 1.8% share. Sign-off's figure on the routed top decides. If it is
 over, M8 and M9 straps of twice the width carry no routing cost and halve
 the drop of M8, which section 9.1 finds to dominate.
 
+Sign-off's ir check was then run alone on the routed top before its ECO
+(`signoff run signoff/swz_top.toml --only ir -j 6` with -D layout on a
+folder whose final.odb is 9_route.odb). Both nets pass:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 1147 s
+           fail pending/drop/VSS: nothing fails under the pending row swz_top:ir:drop/VSS: remove the row
+   VDD  Total power 5.64e-02 W  Worstcase IR drop 1.05e-02 V  Percentage drop 1.50 %
+   VSS  Total power 5.64e-02 W  Worstcase IR drop 9.54e-03 V  Percentage drop 1.36 %
+
+The only failing item is the pending row, which was removed. The worst drops
+lie where the tiles' current enters, VDD at tile 5 (240.2, 33.9 um) and
+VSS at tile 6 (400.0, 34.3 um), against 3.76% on VSS in run 09 at the same
+place. At 1.25 times peak that is 1.88% and 1.70% against the top's 2.25%,
+and with the tile's 0.16% at most 2.04% against 3%. The workload's power on
+this netlist is 56.4 mW, against 52.9 mW in run 09. The own estimate's
+figures before scaling came within 0.05% of the check's, and scaling them
+by the whole power overstated both. The ECO changes cells, and the check
+runs again at sign-off. The IR maps have not been made on the new grid.
+
 3 Tile views at the bounds
 ==========================
 

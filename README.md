@@ -68,10 +68,9 @@ Done in this round and not yet signed off at the top:
 - The top's grid has VSS and VDD strap pairs on M8 under each bump row as on
   M9 under each column, so both nets take the same path from the bumps
   (specification, section 9.1, estimate 1.2% at peak).
-  Sign-off's ir check needs a routed top and has not run on it. An own
-  vectorless estimate at global route gives VDD 1.45% and VSS 1.32% at
-  41.5 mW, about 1.85% and 1.68% scaled to the workload's 52.9 mW (run
-  12), so VSS no longer lags VDD, and VDD may need wider M8 and M9 straps.
+  Sign-off's ir check alone on the routed top before its ECO passes both
+  nets, VDD 1.50% and VSS 1.36% at peak against the top's 1.8% (run 12),
+  where run 09's grid gave VSS 3.76%.
 - Useful skew of two BUFx4 on every allocator flop (run 12).
 - `make signoff` runs as one parallel make with pinned thread counts, and
   `make handoff` collects both levels' views with a manifest (run 10).
@@ -103,8 +102,8 @@ Open:
   the views on grant selects, where clock reconvergence credit kept inside
   a view is the likely, unchecked cause. Flat timing of a routed, final top
   has not run.
-- Sign-off's routing and ir checks have not run on the new rows and grid,
-  nor have the IR maps.
+- Sign-off's routing check has not run on the new rows, and the IR maps
+  have not been made on the new grid.
 - `make signoff` has not run from an empty build to its end. Its critical
   path from recorded stage times is about 10 h 46 min (run 10), over the
   seven hours allowed. The tile's chain now takes 1 h 18 min at eight
@@ -140,7 +139,7 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 | Top layers | M1 to M7, M8 and M9 power | routed on M2 to M7 with no router marker, grid M7 to M9; sign-off's routing check found 8 VSS shorts (run 09), whose cause is removed (run 12) | runs 09, 12 | open |
 | SLVT share | at most 25% per level | tile 7.8% (run 11), top 7.3% final (run 09), 4.4% at global route (run 12) | vt-share check, runs 09, 11, 12 | met |
 | Scan | full scan, chains of at most 1,000 | tile 7 chains of 795/796 on clk, 1 of 52 on ring_clk; top 4 of 961 on clk, 1 of 77 on ring_clk; shift simulation passes all 8 tile and 69 top chains | runs 08, 09, scan-shift check | met |
-| Static IR drop | 3% at 1.25 x peak (tile 0.6%, top 1.8% at peak) | tile 0.13% at peak (run 11); top VSS 3.76% at peak, 4.703% at 1.25 x peak on the earlier grid (run 09); own estimate on the new grid VDD 1.45%, VSS 1.32% at 41.5 mW (run 12) | runs 09, 11 | met at the tile, open at the top |
+| Static IR drop | 3% at 1.25 x peak (tile 0.6%, top 1.8% at peak) | tile 0.13% at peak (run 11); top VSS 3.76% at peak, 4.703% at 1.25 x peak on the earlier grid (run 09); new grid VDD 1.50%, VSS 1.36% at peak by sign-off's ir check alone on the routed top before its ECO (run 12) | runs 09, 11, 12 | met at the tile, at the top not yet signed off |
 | Placed instances | about 26,000 per tile, 12,500 top | tile 25,504 (run 11); top 73,683 at global route, 59,787 of them buffers (run 12) | runs 11, 12 | recorded |
 | Mutants | 85% of 30, 70% of 20 | top 100% and 95%; tile 100% and 100% with its ring bench, 95% by its own bench alone | runs 03, 11 | met, 1 survivor at the top listed |
 | Coverage | 90% lines and branches | top 98.9% and 97.5%, tile 99.1% and 98.0% | signoff coverage | met |
