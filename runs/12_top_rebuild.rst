@@ -237,7 +237,8 @@ ps), on the allocator's flops (-35.6 ps at squash[6]) and on a few grant
 selects, and hold at FF on ing_valid into the tiles (-8.5 ps). Run 07's
 routed top, before any ECO, read -169.7 ps, -5,967.4 ps and -22.6 ps. The
 routed ECO, which repairs these and puts the delay cells at the tile pins,
-was not run.
+was not run. runs/swz_top_layout.png shows the routed top, written from
+9_route.odb by the flow's picture procedure in a one-off session.
 
 7 Views against flat timing
 ===========================

@@ -24,10 +24,9 @@ run 11, with the new rows, grid and allocator skew, comes from commits
 which has not been signed off. The RTL is that of commit 11688f0. Each
 figure names the run in `runs/` or the check that made it.
 
-**RTL freeze** is declared at commit 11688f0. No run since has called for an
-RTL change, and a later change needs a reason from a report, a review or a
-failing test. Run 12 gives such a reason for the allocator (see below), and
-the change has not been made. The outlines at freeze are:
+**RTL freeze** is declared at commit 11688f0. A later change needs a reason
+from a report, a review or a failing test. Run 12 is the first to give one,
+for the allocator (see below), and the change has not been made. The outlines at freeze are:
 
 | Level | Die (width x height) | Die area | Core (width x height) | Core area | Utilization |
 |---|---|---|---|---|---|
@@ -38,14 +37,16 @@ The tile is **signed off**: `signoff run signoff/swz_tile.toml` gave SIGNOFF
 PASS with all 27 checks that apply, in modes func and shift, with the
 tile's inputs timed at the transition bounds of the specification (run 11).
 The design as a whole is **not signed off**. The top's last whole sign-off
-run (run 09) failed on slack, IR drop and routing, as signoff/pending lists,
-and the top has not been signed off since its rebuild (run 12). No release
-has been made.
+run (run 09) failed on slack, IR drop and routing, and the top has not been
+signed off since its rebuild (run 12). IR drop now passes on the new grid
+(run 12), and the rest stands in signoff/pending. No release has been made.
 
 ![Routed top](runs/swz_top_layout.png)
 
-The routed top after the ECO, 640.2 x 239.8 um, with the eight tiles as
-blocks and the spine between the rows (run 09).
+The top after detailed route, before its ECO, 640.2 x 239.8 um, with the
+eight tiles as blocks and the spine between the rows (run 12). The
+allocator sits at the middle of the spine, where the grant nets rise to the
+upper layers.
 
 Closed: the specification and interface, the review table, the Murphi
 models, the reference model, the RTL of both levels with its self-checking
