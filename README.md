@@ -44,9 +44,7 @@ signed off since its rebuild (run 12). IR drop now passes on the new grid
 ![Routed top](runs/swz_top_layout.png)
 
 The top after detailed route, before its ECO, 640.2 x 239.8 um, with the
-eight tiles as blocks and the spine between the rows (run 12). The
-allocator sits at the middle of the spine, where the grant nets rise to the
-upper layers.
+eight tiles as blocks and the spine between the rows (run 12).
 
 Closed: the specification and interface, the review table, the Murphi
 models, the reference model, the RTL of both levels with its self-checking
