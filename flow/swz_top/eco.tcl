@@ -42,14 +42,17 @@ foreach inst [$block getInsts] {
 
 # Untouched nets keep their extracted parasitics, and every net that the
 # repair creates or changes is estimated from the incremental global route.
-# Extraction after routing read far-end slew about 10% above the global
-# route's estimate, so slew keeps a 20% margin here too. Setup is repaired
+# Extraction read far-end slew up to 1.34 times the global route's estimate
+# (run 12: 482 violators after detailed route, none at global route). The
+# ECO keeps 10%, so that new nets have room, without rebuffering the many
+# extracted nets between 80% and 100% of their limit: at 20% the first run
+# of this ECO buffered 1,190 nets and rerouted 3,528. Setup is repaired
 # before hold, and hold with scan_en free, keeping 6 ps over the
 # uncertainty for the loss seen when a tile is timed flat.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
-repair_design_with_scan_enable -slew_margin 20
+repair_design_with_scan_enable -slew_margin 10
 repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffer_removal
 repair_hold_with_scan_paths 6
 
@@ -93,11 +96,25 @@ foreach inst [$block getInsts] {
     lappend unchanged $inst
   }
 }
+# A new or resized cell keeps one site free on each side. In the first run
+# of this ECO the router stopped in its third pass with DRT-1231 on the
+# scan enable pin of a flop that the repair had not touched; new cells
+# abutting old ones change the access patterns that the router chose for
+# the old cells' pins with their wires in place.
+set changed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    lappend changed $inst
+  }
+}
+foreach inst $changed { dpl::set_padding_inst $inst 1 1 }
 detailed_placement
+foreach inst $changed { dpl::set_padding_inst $inst 0 0 }
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+puts "eco: [llength $changed] new or resized cells legalized with one free site each side"
 
 # Every net on a new, resized or moved cell loses its wires, and the
 # global route gives it new guides for the detailed router.
@@ -129,10 +146,56 @@ report_corner_timing eco_global_route
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route \
-  -output_drc      $build/reports/eco_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose         1
+# Pins without access
+# The router's pin access runs here first, and every cell pin that finds no
+# preferred access point has its net's wire removed, so that the router
+# makes the net new within its guide rather than tearing it up later. If
+# the router still stops on DRT-1231, the same is done with the access
+# points that its run left, and it runs once more.
+proc remove_wires_at_pins_without_access {block} {
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {![llength [$iterm getPrefAccessPoints]]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set removed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "eco: [dict size $nets] nets with a pin without access point, $removed wires removed"
+  return [dict size $nets]
+}
+
+pin_access
+remove_wires_at_pins_without_access $block
+
+proc route_eco {} {
+  global build
+  detailed_route \
+    -output_drc      $build/reports/eco_drc.rpt \
+    -droute_end_iter 20 \
+    -verbose         1
+}
+if {[catch route_eco message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "eco: the router stopped with $message, and runs again"
+  if {![remove_wires_at_pins_without_access $block]} {
+    error "eco: the router stopped with $message, and every pin has an access point"
+  }
+  route_eco
+}
 
 set violations 0
 if {[file exists $build/reports/eco_drc.rpt]} {
