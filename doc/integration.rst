@@ -415,8 +415,10 @@ The driver and load of an input stand for the top's driver and wire that give
 the edge bound. The tile's views leave them out, so the view's arcs start at
 the pin, and they hold each bound as max_transition on the pin. Setup and
 recovery in the views are written at the bound, and hold and removal with an
-ideal edge. scan_en is held by case analysis in each mode. Views with these
-bounds have not been built yet (section 12).
+ideal edge. scan_en is held by case analysis in each mode. Each setup and
+hold value of the tile's views also carries the 5% derate of the tile's own
+data path from the pin, which the timing model writer leaves out (section
+11.1).
 
 ----------------
 6 Static IR drop
@@ -640,6 +642,23 @@ Each Liberty view is written in a session that holds its corner alone, with the
 tile's view of the same corner at the top. It is written with scan_en free, so
 it holds the shift arcs as well as the functional ones, and without the SDC's
 input driver, which the next level times itself.
+
+OpenROAD's timing model writer ignores set_timing_derate: the tile's SS view
+written with the SDC's derates and one written without them were the same
+file, byte for byte. A reading level derates the model's delay arcs as its
+own cells (clock to output, and the clock tree path at the clock pin), but
+not its setup and hold values, which are checks. The tile's view writer
+therefore times the worst path from each data input with the derates on data
+paths only and with none, and adds the slack that they take to that input's
+setup, recovery, hold and removal values. build/swz_tile/swz_tile_TAG_check_derates.rpt
+lists the figure of each input. On the tile of run 11 it came to 19.5 to 20.6
+ps of setup on the grant selects, 5 to 9 ps on the lanes and 6.1 ps on
+ing_valid at SS, and at most 6.3 ps of hold at SS and 3.6 ps at FF. Those
+grant-select figures match the 11 to 21 ps by which the views read better
+than flat timing on run 12's global route. The top's views take the same
+addition, with an ideal edge at every input, in
+build/swz_top/swz_top_TAG_check_derates.rpt. Neither level's views with
+this addition have been read against flat timing yet.
 
 11.2 Hand-off folder
 ~~~~~~~~~~~~~~~~~~~~

@@ -103,7 +103,7 @@ $(BACKEND_TILE)/final.gds: $(BACKEND_TILE)/final.def
 BACKEND_VIEWS       := $(foreach tag,ss tt ff,$(BACKEND_TILE)/views_$(tag).done)
 TILE_VIEW_THREADS   ?= $(TILE_THREADS)
 
-$(BACKEND_TILE)/views.stamp: $(BACKEND_TILE)/final.odb $(BACKEND_TILE)/final.spef flow/swz_tile/views.tcl flow/scripts/tile_view.tcl $(BACKEND_SCRIPTS) $(BACKEND_SDC) FORCE
+$(BACKEND_TILE)/views.stamp: $(BACKEND_TILE)/final.odb $(BACKEND_TILE)/final.spef flow/swz_tile/views.tcl flow/scripts/tile_view.tcl flow/scripts/view_derates.tcl $(BACKEND_SCRIPTS) $(BACKEND_SDC) FORCE
 	$(stamp)
 
 # $(call view_rule,TAG,CORNER)

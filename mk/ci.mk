@@ -46,7 +46,7 @@ ci-own: $(CI_TILE)/7_detail_place.odb
 # the tile is routed they come from its placed database.
 PLACED_VIEWS := $(foreach tag,ss tt ff,$(CI_TILE)/placed_views_$(tag).done)
 
-$(CI_TILE)/placed_views.stamp: $(CI_TILE)/7_detail_place.odb flow/swz_tile/placed_views.tcl flow/scripts/tile_view.tcl $(CI_SCRIPTS) $(CI_TILE_SDC) FORCE
+$(CI_TILE)/placed_views.stamp: $(CI_TILE)/7_detail_place.odb flow/swz_tile/placed_views.tcl flow/scripts/tile_view.tcl flow/scripts/view_derates.tcl $(CI_SCRIPTS) $(CI_TILE_SDC) FORCE
 	$(stamp)
 
 define placed_view_rule

@@ -130,7 +130,7 @@ $(TILE_BUILD)/7_detail_place.odb: $(TILE_BUILD)/7_detail_place.stamp
 # The placed tile's LEF and SS view, for work on the top before the tile
 # is routed. They take the names of the routed views, which backend.mk
 # owns, so this rule leaves a marker and the top never depends on it.
-$(TILE_BUILD)/abstract.stamp: $(TILE_BUILD)/7_detail_place.odb flow/swz_tile/abstract.tcl flow/scripts/tile_view.tcl $(FLOW_SCRIPTS) $(TILE_SDC) FORCE
+$(TILE_BUILD)/abstract.stamp: $(TILE_BUILD)/7_detail_place.odb flow/swz_tile/abstract.tcl flow/scripts/tile_view.tcl flow/scripts/view_derates.tcl $(FLOW_SCRIPTS) $(TILE_SDC) FORCE
 	$(stamp)
 $(TILE_BUILD)/abstract.done: $(TILE_BUILD)/abstract.stamp
 	$(call TILE_STAGE,flow/swz_tile/abstract.tcl,abstract)

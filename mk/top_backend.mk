@@ -83,7 +83,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TILE_BUILD)/final.gds
 TOP_VIEWS        := $(foreach tag,ss tt ff,$(TOP_BUILD)/views_$(tag).done)
 TOP_VIEW_THREADS ?= $(TOP_THREADS)
 
-$(TOP_BUILD)/views.stamp: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_TILE_VIEWS) $(TILE_BUILD)/swz_tile_tt.lib flow/swz_top/views.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_SDC) FORCE
+$(TOP_BUILD)/views.stamp: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_TILE_VIEWS) $(TILE_BUILD)/swz_tile_tt.lib flow/swz_top/views.tcl flow/scripts/view_derates.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 
 # $(call top_view_rule,TAG,CORNER)

@@ -10,7 +10,10 @@
 # set_driving_cell would add the driver's delay to every arc of the model,
 # and write_timing_model adds its input loads to the pins' capacitance,
 # which set_load can't take back. Both are ignored while it is read.
+source flow/scripts/view_derates.tcl
+
 proc read_tile_view_sdc {path} {
+  record_view_derates on
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
   rename set_load sdc_set_load
@@ -26,6 +29,7 @@ proc read_tile_view_sdc {path} {
   rename sdc_set_driving_cell set_driving_cell
   rename set_load {}
   rename sdc_set_load set_load
+  record_view_derates off
 }
 
 # ----------------------------------------------------------------------------
@@ -56,10 +60,14 @@ proc write_tile_view {directory tag} {
   set_input_transition 0.0 $data_inputs
   write_timing_model -library_name swz_tile_$tag -cell_name swz_tile $directory/swz_tile_${tag}_edge.lib
 
+  # The derates' cost at each input, at the same edges (view_derates.tcl)
+  set check_derates [view_check_derates [get_ports {ring_in_* ring_rst scan_in[7]}] \
+                       [list $::edge_transition $data_inputs $::lane_transition $lane_inputs]]
+
   # Both models come from one design in one session, so their lines pair up
   # and differ only in values. Hold and removal values are taken from the
   # ideal edge. Every data input gets its bound as max_transition, which the
-  # top's repair holds.
+  # top's repair holds. Then each check value grows by its input's derate.
   set limits [dict create]
   foreach port $data_inputs {
     dict set limits [get_full_name $port] $::edge_transition
@@ -108,5 +116,7 @@ proc write_tile_view {directory tag} {
   if {$limited != [dict size $limits]} {
     error "tile view: $limited of [dict size $limits] data inputs got a max_transition"
   }
+  add_view_check_derates $directory/swz_tile_$tag.lib $check_derates \
+    $directory/swz_tile_${tag}_check_derates.rpt
   puts "wrote $directory/swz_tile_$tag.lib, $limited inputs with a max_transition"
 }
