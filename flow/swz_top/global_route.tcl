@@ -42,10 +42,13 @@ report_corner_timing top_global_route_raw
 # this pass on global-route parasitics starts from a few hundred endpoints.
 # Buffer removal is skipped: each trial removal spent minutes in its slew
 # estimate. Hold goes last, with scan_en free, and keeps 6 ps over the
-# uncertainty, as in the tile.
+# uncertainty, as in the tile. Slew keeps a 25% margin: run 12 passed
+# every slew limit at global route and then read 482 violators after
+# detailed route, up to 1.34 times the global route's estimate (134.5 ps
+# against 100 on lanes), which the routed ECO had to buffer.
 set hold_margin 6
 
-repair_design_with_scan_enable
+repair_design_with_scan_enable -slew_margin 25
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_hold_with_scan_paths $hold_margin
 
