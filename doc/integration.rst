@@ -749,34 +749,28 @@ signoff/pending.
 +----------------------+------------------------------------------+------------------------+
 | Item                 | Figure                                   | State                  |
 +======================+==========================================+========================+
-| Top setup, func, SS  | -92.1 ps at u_allocator.gnt_ok[6], 62    | With useful skew the   |
-|                      | endpoints, TNS -1,182 ps, on the path    | allocator passes at    |
-|                      | from the farthest tiles' req_slice       | global route and 2     |
-|                      | through the credit check (run 09)        | grant selects into     |
-|                      |                                          | tile 3 miss by 31.6 ps |
-|                      |                                          | (run 12). Slice decode |
-|                      |                                          | in the tile is left.   |
+| Top setup, func, SS  | -45.9 ps at u_allocator.squash[6] after  | Three attempts         |
+|                      | the routed ECO, 44 endpoints, TNS -335.6 | recorded (runs 06, 09, |
+|                      | ps; -43.7 ps flat; on the path from tile | 12). Slice decode in   |
+|                      | 3's request register through slice       | the tile is left.      |
+|                      | decode, pick and grant OR (run 13).      |                        |
+|                      | -92.1 ps at the sign-off of run 09.      |                        |
 +----------------------+------------------------------------------+------------------------+
-| Top hold, FF, func   | -5.3 ps at ing7_valid into tile 7, 3     | +4.7 ps at global      |
-| and shift            | endpoints. Flat timing gives +2.8 ps     | route (run 12). The    |
-|                      | there (run 09).                          | ECO's delay cells at   |
-|                      |                                          | tile pins have not     |
-|                      |                                          | run.                   |
+| Top hold, FF, func   | -5.3 ps at ing7_valid into tile 7 at the | Sign-off's slack check |
+| and shift            | sign-off of run 09. +5.4 ps at FF after  | has not judged run 13. |
+|                      | the routed ECO and flat in both modes    |                        |
+|                      | (run 13).                                |                        |
 +----------------------+------------------------------------------+------------------------+
-| Flat timing, setup,  | -96.7 ps, TNS -21,067.9 ps, 1,377        | The tile is signed off |
-| func, SS             | endpoints, where the views give 62. Slow | at the bounds of the   |
-|                      | edges of 80 to 375 ps reach 6,446 tile   | Specification, section |
-|                      | pins (run 09).                           | 8.5 (run 11), and the  |
-|                      |                                          | top repairs to them    |
-|                      |                                          | (run 12). Not run      |
-|                      |                                          | since.                 |
+| Flat timing, setup,  | -43.7 ps, TNS -1,548.4 ps, on the        | Run 09 read -96.7 ps.  |
+| func, SS             | allocator's path; -22.1 ps on grant      | Views now carry the    |
+|                      | selects into tile 3 (run 13). The other  | derate of each input   |
+|                      | three runs pass.                         | (section 11.1).        |
 +----------------------+------------------------------------------+------------------------+
-| Top routing, shorts  | 8, one for each tile, between the top's  | The rows stop one row  |
-|                      | VSS on M2 and the tile's M2 obstruction, | from each tile, and no |
-|                      | at y = 181.445 um (tiles 0 to 3) and     | M1 or M2 supply box    |
-|                      | 6.484 um (tiles 4 to 7) (run 09)         | overlaps a tile (run   |
-|                      |                                          | 12). The routing check |
-|                      |                                          | has not run since.     |
+| Top routing, shorts  | 8 at the sign-off of run 09, between the | The routing check on   |
+|                      | top's VSS on M2 and the tiles' M2        | run 13 had not ended;  |
+|                      | obstructions. The rows now stop one row  | its strips held        |
+|                      | from each tile (run 12).                 | router-checker markers |
+|                      |                                          | at three spots.        |
 +----------------------+------------------------------------------+------------------------+
 | Static IR drop, top  | 3.76% at peak against 1.8%, and 4.703%   | M8 pairs in the grid.  |
 | VSS                  | at 1.25 x peak, 4.874% with the tile     | Sign-off's ir check    |

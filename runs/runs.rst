@@ -100,7 +100,21 @@ Each run has a record of its own in this folder.
 | 12  | top   | 70fb19e | detailed route  | -42.9    | -2,219.9    | -8.5     | 0        | 0 router  | 49.6%         |
 |     |       |         |                 |          |             |          |          | markers   |               |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 13  | top   | aa44cf0 | routed ECO,     | not      | not         | not      | not run  | router    | 49.6%         |
+|     |       |         | stopped by      | reached  | reached     | reached  |          | stopped   |               |
+|     |       |         | DRT-1231        |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 13  | top   | 12d0e81 | routed ECO      | -45.9    | -335.6      | +5.4     | not run  | 0 router  | 49.6%         |
+|     |       |         |                 |          |             |          |          | markers   |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 13  | top   | 12d0e81 | final, flat     | -43.7    | -1,548.4    | +5.4     | not run  | sign-off  | 49.6% of      |
+|     |       |         | timing          | flat     | flat        | flat     |          | routing   | 640.2 x 239.8 |
+|     |       |         |                 |          |             |          |          | check not | um, 74,855    |
+|     |       |         |                 |          |             |          |          | ended     | cells         |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 
 Run 03 is the mutant analysis of the function checks and has no layout. Run
 10 is the schedule of `make signoff` from recorded stage times and built
-nothing. Run 12's stages up to global route read the tile of run 11.
+nothing. Run 12's stages up to global route read the tile of run 11. Run
+13 continues run 12's database; its sign-off ran in parts (its record,
+section 4).

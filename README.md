@@ -17,96 +17,98 @@ outer edge at the top (run 11).
 
 ## Status
 
-The tile's figures come from commit 20da092 (run 11). The top's sign-off
-figures come from commit da51ae7 (run 09). The top's rebuild on the tile of
-run 11, with the new rows, grid and allocator skew, comes from commits
-5e96622 (stages to global route) and 70fb19e (detailed route), run 12,
-which has not been signed off. The RTL is that of commit 11688f0. Each
-figure names the run in `runs/` or the check that made it.
+The tile's figures come from commit 20da092 (run 11). The top's figures
+come from run 13: the database of run 12 (stages to global route on commit
+5e96622, detailed route on 70fb19e) with the routed ECO and final stages of
+commit 12d0e81, signed off in parts. The top's last whole sign-off run is
+run 09 (commit da51ae7). The RTL is that of commit 11688f0. Each figure
+names the run in `runs/` or the check that made it. The head also carries
+two flow changes that no layout has been built with yet: views whose setup
+and hold values carry the derate of the block's own data paths, and a 25%
+slew margin at the top's global route (run 13, sections 1 and 2).
 
 **RTL freeze** is declared at commit 11688f0. A later change needs a reason
-from a report, a review or a failing test. Run 12 is the first to give one,
-for the allocator (see below), and the change has not been made. The outlines at freeze are:
+from a report, a review or a failing test. Runs 12 and 13 give one, for the
+allocator (see below), and the change has not been made. The outlines at
+freeze are:
 
 | Level | Die (width x height) | Die area | Core (width x height) | Core area | Utilization |
 |---|---|---|---|---|---|
 | swz_tile | 155.520 x 51.840 um | 8,062.2 um2 | 154.440 x 49.680 um | 7,672.6 um2 | 53.3% (final, run 11) |
-| swz_top | 640.224 x 239.760 um | 153,500.1 um2 | 639.144 x 237.600 um | 151,860.6 um2 | 49.6% at global route (run 12) |
+| swz_top | 640.224 x 239.760 um | 153,500.1 um2 | 639.144 x 237.600 um | 151,860.6 um2 | 49.6% final (run 13) |
 
 The tile is **signed off**: `signoff run signoff/swz_tile.toml` gave SIGNOFF
 PASS with all 27 checks that apply, in modes func and shift, with the
 tile's inputs timed at the transition bounds of the specification (run 11).
-The design as a whole is **not signed off**. The top's last whole sign-off
-run (run 09) failed on slack, IR drop and routing, and the top has not been
-signed off since its rebuild (run 12). IR drop now passes on the new grid
-(run 12), and the rest stands in signoff/pending. No release has been made.
+The design as a whole is **not signed off**. Run 13's sign-off of the
+top ran in four parts with --only to fit the session. Function, logic,
+placement, grid, power, macros, LVS and levels passed; goals and record
+have no figures in a split run; DRC, routing, IR and the timing checks had
+not ended when this was written (run 13, section 4). The top's last whole
+sign-off run (run 09) failed on slack, IR drop and routing, and the open
+items stand in signoff/pending.
+No release has been made.
 
 ![Routed top](runs/swz_top_layout.png)
 
-The top after detailed route, before its ECO, 640.2 x 239.8 um, with the
-eight tiles as blocks and the spine between the rows (run 12).
+The final top after its routed ECO and fill, 640.2 x 239.8 um, with the
+eight tiles as blocks and the spine between the rows (run 13).
 
 Closed: the specification and interface, the review table, the Murphi
 models, the reference model, the RTL of both levels with its self-checking
 bench and the tile's ring bench, the constraints of both modes, synthesis,
 floorplan, power grid and placement of both levels, the tile from scan
 chains through routing, ECO, GDS, hand-off views and sign-off, and the top's
-scan chains, clock trees, routing with no router marker, routed ECO, fill,
-GDS and hand-off views (run 09). Coverage runs in CI.
+scan chains, clock trees, routing with no router marker, routed ECO with no
+router marker, fill and GDS (run 13). Coverage runs in CI.
 
-Done in this round and not yet signed off at the top:
+Done in this round:
 
-- The tile's inputs have transition bounds (specification, section 8.5):
-  100 ps on the lanes and scan_en, 50 ps elsewhere. The tile is timed at
-  them and its views hold them as max_transition, which the top's repair
-  meets with 27,302 buffers at placement (runs 11, 12).
-- The eight routing shorts of run 09 are traced to the top's rows, which
-  abutted the tiles and put M1 and M2 followpins half inside the tiles'
-  obstructions. The rows now stop one row from each tile, and no M1 or M2
-  supply box overlaps a tile on the grid stage (run 12).
-- The top's grid has VSS and VDD strap pairs on M8 under each bump row as on
-  M9 under each column, so both nets take the same path from the bumps
-  (specification, section 9.1, estimate 1.2% at peak).
-  Sign-off's ir check alone on the routed top before its ECO passes both
-  nets, VDD 1.50% and VSS 1.36% at peak against the top's 1.8% (run 12),
-  where run 09's grid gave VSS 3.76%.
-- Useful skew of two BUFx4 on every allocator flop (run 12).
-- `make signoff` runs as one parallel make with pinned thread counts, and
-  `make handoff` collects both levels' views with a manifest (run 10).
-- The integration notes (doc/integration.rst) cover pins, budgets,
-  supplies, bumps, IR, scan, sequences, views and open items.
+- The top's routed ECO runs to its end: new cells keep a free site on each
+  side, and nets at pins without access are made anew, after the first
+  attempt stopped on DRT-1231 (run 13). It took the lanes within 10 ps and
+  hold to +5.4 ps at FF; only the allocator's path misses (-45.9 ps).
+- Flat timing of the final top passes hold in both modes at both corners
+  and setup in shift mode; in func at SS it misses by 43.7 ps on the
+  allocator's path (run 09: -96.7 ps on 1,377 endpoints).
+- The gap between views and flat timing is explained: OpenROAD's timing
+  model writer leaves set_timing_derate out of the views' setup and hold
+  values. The view writers of both levels now add each input's data-path
+  derate; on run 12's global route no view then reads more than 0.2 ps
+  better than flat timing on setup or 3.2 ps on hold (run 13, section 1).
+  Views with the addition have not been used in a layout run.
+- Earlier in this round: tile input transition bounds (runs 11, 12), the
+  rows cut one row from each tile against the routing shorts, VSS and VDD
+  strap pairs on M8 (IR drop), useful skew on the allocator's flops (run
+  12), `make signoff` as one parallel make, `make handoff`, and the
+  integration notes (doc/integration.rst).
 
 Open:
 
-- Top setup in mode func at SS: the allocator's one-cycle path from the
-  farthest tiles' request registers through decode, pick and grant OR
-  misses by 92.1 ps at the last sign-off (run 09). Three attempts are
-  recorded: repair at global route (-67.4 ps, run 06), repair_timing on the
-  routed top (run 09), and useful skew (run 12), with which the allocator's
-  paths pass at global route and two grant selects into tile 3 miss by
-  31.6 ps, because the flops that end one path start the other. After
-  detailed route, before the ECO, the top reads -42.9 ps on spine lanes
-  into tiles 7 and 3 and -35.6 ps on the allocator (run 12).
-  Decoding the slice in the tile's broadcast register would take a stage off
-  the path. It changes the RTL and the tile's interface and needs the
-  review of the plan, and was not started.
-- Top hold at FF: -5.3 ps on ing_valid into tile 7 at the last sign-off
-  (run 09). Global route of run 12 reads +4.7 ps and detailed route -8.5
-  ps, and the ECO now puts a delay cell at any tile pin within 3 ps of
-  hold. The ECO has not run.
-- Flat timing across the hierarchy failed setup by 96.7 ps (run 09), on
-  lanes and grant selects that the views of an ideal edge passed. With the
-  bounds in both levels, a comparison on run 12's global route finds views
-  and flat within 5 ps on lanes and ing_valid, and 15 to 21 ps better with
-  the views on grant selects, where clock reconvergence credit kept inside
-  a view is the likely, unchecked cause. Flat timing of a routed, final top
-  has not run.
-- Sign-off's routing check has not run on the new rows, and the IR maps
-  have not been made on the new grid.
-- `make signoff` has not run from an empty build to its end. Its critical
-  path from recorded stage times is about 10 h 46 min (run 10), over the
-  seven hours allowed. The tile's chain now takes 1 h 18 min at eight
-  threads (run 11). The top's routed ECO still routes the whole top again.
+- Top setup in mode func at SS: the allocator's one-cycle path from tile
+  3's request register through slice decode, least-recently-granted pick
+  and grant OR to squash[6] and gnt_ok misses by 45.9 ps by the routed ECO's extraction and 43.7
+  ps flat (run 13; 92.1 ps at the sign-off of run 09). Three attempts are
+  recorded: repair at global route (run 06), repair_timing on the routed
+  top (run 09) and useful skew on the allocator's flops (run 12); the
+  routed ECO of run 13 closed every other path. Decoding the slice in the
+  tile's broadcast register would take a stage off the path. It changes
+  the RTL and the tile's interface and needs the review of the plan, and
+  was not started.
+- Flat timing fails the same path (-43.7 ps, func at SS, run 13).
+- Top hold at FF: -5.3 ps on ing_valid at the sign-off of run 09. Run 13
+  reads +5.4 ps at FF by the ECO's extraction and by flat timing in both
+  modes, which sign-off's slack check has not judged yet.
+- Sign-off's DRC, routing, IR and timing checks on run 13 had not ended
+  when this was written. The routing check's strip reports held
+  router-checker markers on M2, M3 and M4 at three spots (run 13, section
+  4). The IR maps have not been made on the new grid.
+- `make signoff` has not run from an empty build to its end. From recorded
+  stage times its critical path is over seven hours: the tile's chain 1 h
+  18 min (run 11), the top's stages to global route about 40 min and its
+  detailed route 1 h 56 min (run 12), the routed ECO 1 h 44 min and the
+  final stage 22 min (run 13), and the top's sign-off, 3 h 8 min whole (run 09) and over 1 h 20 min in
+  parallel parts without ending (run 13).
 - Release 1.0 has not been made, and `make handoff` has not run on
   databases of the current flow.
 
@@ -125,8 +127,8 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +1.9 ps at sign-off; top -92.1 ps at sign-off (allocator), -96.7 ps flat (run 09); top -31.6 ps at global route, 2 endpoints, -42.9 ps after detailed route before the ECO (run 12) | runs 09, 11, 12 | met at the tile, open at the top |
-| Hold at SS and FF | 0 ps | tile +4.1 ps at sign-off; top -5.3 ps at FF at sign-off, +2.8 ps flat (run 09); +4.7 ps at global route, -8.5 ps after detailed route before the ECO (run 12) | runs 09, 11, 12 | met at the tile, open at the top |
+| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +1.9 ps at sign-off (run 11); top -92.1 ps at sign-off, -96.7 ps flat (run 09); top -45.9 ps after the routed ECO (allocator, 44 endpoints), -43.7 ps flat (run 13) | runs 09, 11, 13 | met at the tile, open at the top |
+| Hold at SS and FF | 0 ps | tile +4.1 ps at sign-off (run 11); top -5.3 ps at FF at sign-off (run 09); top +5.4 ps at FF after the routed ECO and flat in both modes (run 13), not yet judged by sign-off | runs 09, 11, 13 | met at the tile, open at the top |
 | Uncertainty and derates | 25 ps setup, 8 ps hold, 5% | in every SDC and stage; sign-off's sdc check passes at both levels | flow/constraints, runs 09, 11 | met |
 | Port budgets | ing 440, egr 400, crd 360 ps, ring 4 ns | both levels' budgets pass sign-off's sdc, clocks and constrained checks | runs 09, 11 | met |
 | Tile input transitions | 100 ps lanes and scan_en, 50 ps others (section 8.5) | tile signed off at them; views hold them as max_transition | run 11 | met at the tile |
@@ -135,14 +137,14 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 | Tile utilization | 54% | 53.3% on the final tile | run 11 | met |
 | Channels between tiles | at most 10 um, no cells | 4.32 um with keep-outs, no cells, on the final top | runs 06, 09, channel check | met |
 | Tile layers | M1 to M6 | routed on M1 to M6, sign-off routing check passes | run 11 | met |
-| Top layers | M1 to M7, M8 and M9 power | routed on M2 to M7 with no router marker, grid M7 to M9; sign-off's routing check found 8 VSS shorts (run 09), whose cause is removed (run 12) | runs 09, 12 | open |
-| SLVT share | at most 25% per level | tile 7.8% (run 11), top 7.3% final (run 09), 4.4% at global route (run 12) | vt-share check, runs 09, 11, 12 | met |
+| Top layers | M1 to M7, M8 and M9 power | routed on M2 to M7 with no router marker after the ECO, grid M7 to M9 (run 13); sign-off's routing check found 8 VSS shorts (run 09), whose cause is removed (run 12); on run 13 its strips found router-checker markers at three spots and it had not ended | runs 09, 12, 13 | open |
+| SLVT share | at most 25% per level | tile 7.8% (run 11), top 7.3% final (run 09), 4.4% at global route (run 12), 5.7% after the routed ECO (run 13) | vt-share check, runs 09, 11, 12, 13 | met |
 | Scan | full scan, chains of at most 1,000 | tile 7 chains of 795/796 on clk, 1 of 52 on ring_clk; top 4 of 961 on clk, 1 of 77 on ring_clk; shift simulation passes all 8 tile and 69 top chains | runs 08, 09, scan-shift check | met |
 | Static IR drop | 3% at 1.25 x peak (tile 0.6%, top 1.8% at peak) | tile 0.13% at peak (run 11); top VSS 3.76% at peak, 4.703% at 1.25 x peak on the earlier grid (run 09); new grid VDD 1.50%, VSS 1.36% at peak by sign-off's ir check alone on the routed top before its ECO (run 12) | runs 09, 11, 12 | met at the tile, at the top not yet signed off |
-| Placed instances | about 26,000 per tile, 12,500 top | tile 25,504 (run 11); top 73,683 at global route, 59,787 of them buffers (run 12) | runs 11, 12 | recorded |
+| Placed instances | about 26,000 per tile, 12,500 top | tile 25,504 (run 11); top 74,855 final, 60,959 of them buffers (run 13) | runs 11, 13 | recorded |
 | Mutants | 85% of 30, 70% of 20 | top 100% and 95%; tile 100% and 100% with its ring bench, 95% by its own bench alone | runs 03, 11 | met, 1 survivor at the top listed |
 | Coverage | 90% lines and branches | top 98.9% and 97.5%, tile 99.1% and 98.0% | signoff coverage | met |
-| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS (run 11); top SIGNOFF FAIL on slack, ir and routing, 26 checks pass (run 09) | runs 09, 11 | open |
+| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS (run 11); top SIGNOFF FAIL on slack, ir and routing, 26 checks pass (run 09); top in parts on run 13: 17 checks pass, DRC, routing, IR and timing not ended | runs 09, 11, 13 | open |
 
 ## Using it
 
