@@ -201,7 +201,7 @@ derate that those views leave out (section 1), about 20 ps there.
 4 Sign-off, in parts
 ====================
 
-To fit the session, `signoff run signoff/swz_top.toml` ran on the final
+To fit the time left after the ECO, `signoff run signoff/swz_top.toml` ran on the final
 top of this run in four parts with --only, each with its own --out under
 build/signoff, each giving SIGNOFF PARTIAL or, where a check failed,
 SIGNOFF FAIL. The parts ran side by side: RTL checks (-j 3, during the

@@ -41,7 +41,7 @@ The tile is **signed off**: `signoff run signoff/swz_tile.toml` gave SIGNOFF
 PASS with all 27 checks that apply, in modes func and shift, with the
 tile's inputs timed at the transition bounds of the specification (run 11).
 The design as a whole is **not signed off**. Run 13's sign-off of the
-top ran in four parts with --only to fit the session. Function, logic,
+top ran in four parts with --only, side by side. Function, logic,
 placement, grid, power, macros, LVS and levels passed; goals and record
 have no figures in a split run; DRC, routing, IR and the timing checks had
 not ended when this was written (run 13, section 4). The top's last whole
