@@ -756,10 +756,10 @@ signoff/pending.
 |                      | decode, pick and grant OR (run 13).      |                        |
 |                      | -92.1 ps at the sign-off of run 09.      |                        |
 +----------------------+------------------------------------------+------------------------+
-| Top hold, FF, func   | -5.3 ps at ing7_valid into tile 7 at the | Sign-off's slack check |
-| and shift            | sign-off of run 09. +5.4 ps at FF after  | has not judged run 13. |
-|                      | the routed ECO and flat in both modes    |                        |
-|                      | (run 13).                                |                        |
+| Top lane pin         | Six lane pins of tiles 6 and 2 over      | Global route now       |
+| transitions          | their 100 ps bound at sign-off, worst    | repairs slew with a    |
+|                      | 108.4 ps, on nets that the routed ECO    | 25% margin; not yet    |
+|                      | made (run 13).                           | used.                  |
 +----------------------+------------------------------------------+------------------------+
 | Flat timing, setup,  | -43.7 ps, TNS -1,548.4 ps, on the        | Run 09 read -96.7 ps.  |
 | func, SS             | allocator's path; -22.1 ps on grant      | Views now carry the    |

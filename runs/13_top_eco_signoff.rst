@@ -210,7 +210,7 @@ and the project checks (-j 3). Split this way, goals and record have no
 figures to judge, since those come from the other checks of a whole run;
 they fail for that reason alone and say nothing about the design.
 
-Verdicts as of the time this record was written (00:00 UTC, 1 h 17 min after the main and decks parts started):
+Verdicts as of the time this record was written (00:17 UTC, 1 h 34 min after the main and decks parts started):
 
 .. code-block:: text
 
@@ -230,6 +230,11 @@ Verdicts as of the time this record was written (00:00 UTC, 1 h 17 min after the
    main      grid         PASS       7 of 7    1469 s
    main      power        PASS       4 of 4    2774 s
    main      macros       PASS       7 of 7    3142 s
+   main      parasitics   PASS       3 of 3    5314 s
+   main      corners      PASS      11 of 11   5318 s
+   main      electrical   FAIL      11 of 13   5316 s   6 lane pins over 100 ps, both modes
+   main      slack        FAIL      29 of 32   5318 s   setup func SS -45.9 ps (pending);
+                                                       both hold rows: nothing fails
    main      frozen       N/A (nothing frozen); antenna N/A (the kit has no antenna rules)
    decks     lvs          PASS       7 of 7    1814 s
    project   lock         PASS       2 of 2       0 s
@@ -237,9 +242,23 @@ Verdicts as of the time this record was written (00:00 UTC, 1 h 17 min after the
    project   goals        ERROR      0 of 3            no figures in a split run
    project   record       ERROR      0 of 1            no figures in a split run
    project   rebuilt, faults: N/A (none listed)
-   main      routing, ir, corners, parasitics, slack, clocks, electrical,
-             sdc, constrained, exceptions: not ended
+   main      routing, ir, clocks, sdc, constrained, exceptions: not ended
    decks     drc: not ended
+
+Slack: setup in mode func at SS misses by 45.9 ps on 43 of 29,054
+endpoints (335.6 ps in all), from g_tile[3].u_tile/req_slice[1] to
+u_allocator.squash[6], under its pending row. Hold passes in both modes at
+FF, and sign-off failed the two pending hold rows of run 09 because
+nothing fails under them; they are removed. Sign-off times the tiles by
+the project's Liberty views (its note: "timed by the project's Liberty
+views as given, not flat"), here those of run 11 without the derate
+addition of section 1; on grant selects those read about 20 ps better than
+flat timing, which gives -22.1 ps there (section 3).
+
+Electrical: six lane pins of tiles 6 and 2 are over their 100 ps bound in
+both modes, worst g_tile[6].u_tile/bc_in_data[747] at 108.4 ps and
+bc_in_addr[80] at 105.2 ps, the same six that the ECO's own report showed
+(section 2). They now stand in signoff/pending.
 
 The bench figures of the RTL part are bench_tile_rate_pct = 100 and
 bench_latency_cycles = 8, as before.

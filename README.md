@@ -42,9 +42,12 @@ PASS with all 27 checks that apply, in modes func and shift, with the
 tile's inputs timed at the transition bounds of the specification (run 11).
 The design as a whole is **not signed off**. Run 13's sign-off of the
 top ran in four parts with --only, side by side. Function, logic,
-placement, grid, power, macros, LVS and levels passed; goals and record
-have no figures in a split run; DRC, routing, IR and the timing checks had
-not ended when this was written (run 13, section 4). The top's last whole
+placement, grid, power, macros, parasitics, corners, LVS and levels pass;
+slack fails on the allocator's setup path alone (-45.9 ps, pending) and
+passes hold in both modes; electrical fails on six lane pins 0.6 to 8.4 ps
+over their transition bound (pending); goals and record have no figures in
+a split run; DRC, routing, IR and the remaining timing checks had not
+ended when this was written (run 13, section 4). The top's last whole
 sign-off run (run 09) failed on slack, IR drop and routing, and the open
 items stand in signoff/pending.
 No release has been made.
@@ -68,6 +71,8 @@ Done in this round:
   side, and nets at pins without access are made anew, after the first
   attempt stopped on DRT-1231 (run 13). It took the lanes within 10 ps and
   hold to +5.4 ps at FF; only the allocator's path misses (-45.9 ps).
+  Sign-off's slack check passes hold in both modes at both corners (run
+  13), and the pending hold rows of run 09 are removed.
 - Flat timing of the final top passes hold in both modes at both corners
   and setup in shift mode; in func at SS it misses by 43.7 ps on the
   allocator's path (run 09: -96.7 ps on 1,377 endpoints).
@@ -96,9 +101,8 @@ Open:
   the RTL and the tile's interface and needs the review of the plan, and
   was not started.
 - Flat timing fails the same path (-43.7 ps, func at SS, run 13).
-- Top hold at FF: -5.3 ps on ing_valid at the sign-off of run 09. Run 13
-  reads +5.4 ps at FF by the ECO's extraction and by flat timing in both
-  modes, which sign-off's slack check has not judged yet.
+- Six lane pins of tiles 6 and 2 are 0.6 to 8.4 ps over their 100 ps
+  transition bound at sign-off, on nets that the routed ECO made (run 13).
 - Sign-off's DRC, routing, IR and timing checks on run 13 had not ended
   when this was written. The routing check's strip reports held
   router-checker markers on M2, M3 and M4 at three spots (run 13, section
@@ -127,11 +131,11 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +1.9 ps at sign-off (run 11); top -92.1 ps at sign-off, -96.7 ps flat (run 09); top -45.9 ps after the routed ECO (allocator, 44 endpoints), -43.7 ps flat (run 13) | runs 09, 11, 13 | met at the tile, open at the top |
-| Hold at SS and FF | 0 ps | tile +4.1 ps at sign-off (run 11); top -5.3 ps at FF at sign-off (run 09); top +5.4 ps at FF after the routed ECO and flat in both modes (run 13), not yet judged by sign-off | runs 09, 11, 13 | met at the tile, open at the top |
+| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +1.9 ps at sign-off (run 11); top -92.1 ps at sign-off, -96.7 ps flat (run 09); top -45.9 ps at sign-off on the allocator, 43 endpoints, and -43.7 ps flat (run 13) | runs 09, 11, 13 | met at the tile, open at the top |
+| Hold at SS and FF | 0 ps | tile +4.1 ps at sign-off (run 11); top passes sign-off's slack check in both modes, +5.4 ps at FF after the routed ECO and flat (run 13) | runs 11, 13 | met |
 | Uncertainty and derates | 25 ps setup, 8 ps hold, 5% | in every SDC and stage; sign-off's sdc check passes at both levels | flow/constraints, runs 09, 11 | met |
 | Port budgets | ing 440, egr 400, crd 360 ps, ring 4 ns | both levels' budgets pass sign-off's sdc, clocks and constrained checks | runs 09, 11 | met |
-| Tile input transitions | 100 ps lanes and scan_en, 50 ps others (section 8.5) | tile signed off at them; views hold them as max_transition | run 11 | met at the tile |
+| Tile input transitions | 100 ps lanes and scan_en, 50 ps others (section 8.5) | tile signed off at them; views hold them as max_transition (run 11); the top meets them at all but six lane pins, worst 108.4 ps (run 13) | runs 11, 13 | met at the tile, open at the top |
 | Throughput | one request per tile per cycle | 100% (bench_tile_rate_pct) | bench workload run | met |
 | Latency, uncontended | at most 9 cycles | 8 cycles (bench_latency_cycles) | bench workload run | met |
 | Tile utilization | 54% | 53.3% on the final tile | run 11 | met |
@@ -144,7 +148,7 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 | Placed instances | about 26,000 per tile, 12,500 top | tile 25,504 (run 11); top 74,855 final, 60,959 of them buffers (run 13) | runs 11, 13 | recorded |
 | Mutants | 85% of 30, 70% of 20 | top 100% and 95%; tile 100% and 100% with its ring bench, 95% by its own bench alone | runs 03, 11 | met, 1 survivor at the top listed |
 | Coverage | 90% lines and branches | top 98.9% and 97.5%, tile 99.1% and 98.0% | signoff coverage | met |
-| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS (run 11); top SIGNOFF FAIL on slack, ir and routing, 26 checks pass (run 09); top in parts on run 13: 17 checks pass, DRC, routing, IR and timing not ended | runs 09, 11, 13 | open |
+| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS (run 11); top SIGNOFF FAIL on slack, ir and routing, 26 checks pass (run 09); top in parts on run 13: 19 checks pass, slack (allocator setup) and electrical (six lane pins) fail, DRC, routing, IR and three timing checks not ended | runs 09, 11, 13 | open |
 
 ## Using it
 
