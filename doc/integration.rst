@@ -443,9 +443,10 @@ The table gives each level's worst drop in percent of the supply. The top's
 sign-off figures come from the grid of run 09 and its bump file (commit
 4cf18d7). The grid of section 3.3 was measured by sign-off's ir check alone
 on the routed top of run 12 before its ECO, at 56.4 mW of workload power.
-Its IR maps at 1.25 times peak have not been made. The tile's sign-off of
-run 11 gives 0.13% at peak on either rail, and its IR maps have not been
-made again.
+The IR maps at 1.25 times peak were made on the final top of run 13 from
+its sign-off's ir check (in parts, section 4 of its record) and on the tile
+of run 11 from the tile's sign-off; runs/ir_LEVEL_NET.png holds the four
+maps, written by scripts/ir_maps.py through `make ir-maps`.
 
 +-----------------+-----------+------------+-------------+-----------------------+--------------+
 | Level and rail  | At 1.25 x | Limit at   | At peak     | Place of the worst    | Run          |
@@ -474,12 +475,32 @@ made again.
 | added, worst    |           |            |             |                       | earlier grid |
 | rail of each    |           |            |             |                       |              |
 +-----------------+-----------+------------+-------------+-----------------------+--------------+
+| tile, VDD       | 0.159%    | 0.75%      | 0.13%       | clkbuf_1_1__f_clk at  | 11           |
+|                 |           |            |             | (77.98, 37.53) um     |              |
++-----------------+-----------+------------+-------------+-----------------------+--------------+
+| tile, VSS       | 0.157%    | 0.75%      | 0.13%       | FILLER_113_985 at     | 11           |
+|                 |           |            |             | (53.78, 31.86) um     |              |
++-----------------+-----------+------------+-------------+-----------------------+--------------+
+| top, VDD, M8    | 1.875%,   | 2.25%      | 1.50%       | g_tile[5].u_tile at   | 13, final    |
+| pairs           | 13.1 mV   |            |             | (240.19, 33.91) um    |              |
++-----------------+-----------+------------+-------------+-----------------------+--------------+
+| top, VSS, M8    | 1.701%,   | 2.25%      | 1.36%       | g_tile[6].u_tile at   | 13, final    |
+| pairs           | 11.9 mV   |            |             | (400.03, 34.29) um    |              |
++-----------------+-----------+------------+-------------+-----------------------+--------------+
+| tile and top    | 2.034%    | 3.0%       |             |                       | 11 and 13    |
+| added, worst    |           |            |             |                       |              |
+| rail of each    |           |            |             |                       |              |
++-----------------+-----------+------------+-------------+-----------------------+--------------+
 
 At 1.25 times peak the sum of 4.874% is over the 3% limit, and the top's VSS
 alone is over its share. On the grid of run 09 each VSS bump's current ran
 22.5 um along M9 to the nearest VSS strap of M8, and the largest VSS segment
-carried 4.0 mA on M9 beside a bump. The M8 pairs give both nets the same path, and on the new grid VSS drops
-1.36% and VDD 1.50% at peak (run 12).
+carried 4.0 mA on M9 beside a bump. The M8 pairs give both nets the same
+path. On the final top of run 13 both nets pass at 1.25 times peak, VDD
+1.875% and VSS 1.701% against 2.25%, and the sum with the tile is 2.034%
+against 3%. The largest segments now carry 2.7 mA (VDD) and 3.8 mA (VSS),
+on M8. Run 13's figures at peak are those of its maps divided by 1.25, the
+same as run 12's before the ECO.
 The whole sign-off run of run 09 had first read a bump file of an earlier die
 and gave 5.72% on VSS. The rerun of the IR check alone above supersedes it.
 

@@ -210,7 +210,7 @@ and the project checks (-j 3). Split this way, goals and record have no
 figures to judge, since those come from the other checks of a whole run;
 they fail for that reason alone and say nothing about the design.
 
-Verdicts as of the time this record was written (00:17 UTC, 1 h 34 min after the main and decks parts started):
+Verdicts as of the time this record was written (00:30 UTC, 1 h 47 min after the main and decks parts started):
 
 .. code-block:: text
 
@@ -233,6 +233,7 @@ Verdicts as of the time this record was written (00:17 UTC, 1 h 34 min after the
    main      parasitics   PASS       3 of 3    5314 s
    main      corners      PASS      11 of 11   5318 s
    main      electrical   FAIL      11 of 13   5316 s   6 lane pins over 100 ps, both modes
+   main      ir           PASS       2 of 2    5964 s   VDD and VSS from the 35 bumps each
    main      slack        FAIL      29 of 32   5318 s   setup func SS -45.9 ps (pending);
                                                        both hold rows: nothing fails
    main      frozen       N/A (nothing frozen); antenna N/A (the kit has no antenna rules)
@@ -242,7 +243,7 @@ Verdicts as of the time this record was written (00:17 UTC, 1 h 34 min after the
    project   goals        ERROR      0 of 3            no figures in a split run
    project   record       ERROR      0 of 1            no figures in a split run
    project   rebuilt, faults: N/A (none listed)
-   main      routing, ir, clocks, sdc, constrained, exceptions: not ended
+   main      routing, clocks, sdc, constrained, exceptions: not ended
    decks     drc: not ended
 
 Slack: setup in mode func at SS misses by 45.9 ps on 43 of 29,054
@@ -259,6 +260,25 @@ Electrical: six lane pins of tiles 6 and 2 are over their 100 ps bound in
 both modes, worst g_tile[6].u_tile/bc_in_data[747] at 108.4 ps and
 bc_in_addr[80] at 105.2 ps, the same six that the ECO's own report showed
 (section 2). They now stand in signoff/pending.
+
+IR maps: `make ir-maps` (scripts/ir_maps.py) read the ir results of this
+sign-off and the tile's of run 11 and scaled each drop by 1.25 (peak load
+times 1.25 on a linear grid). runs/ir_top_VDD.png, ir_top_VSS.png,
+ir_tile_VDD.png and ir_tile_VSS.png are its maps, copied from
+build/own/ir_maps.
+
+.. code-block:: text
+
+   PASS  tile_VDD  1.114 mV, 0.159% of 0.7 V at clkbuf_1_1__f_clk (77.98, 37.53), limit 0.750%
+   PASS  tile_VSS  1.100 mV, 0.157% at FILLER_113_985 (53.78, 31.86), limit 0.750%
+   PASS  top_VDD  13.123 mV, 1.875% at g_tile[5].u_tile (240.19, 33.91), limit 2.250%;
+                  largest segment 2.690 mA on M8 at (340.67, 82.46)
+   PASS  top_VSS  11.906 mV, 1.701% at g_tile[6].u_tile (400.03, 34.29), limit 2.250%;
+                  largest segment 3.830 mA on M8 at (243.77, 33.30)
+   PASS  total    0.159% + 1.875% = 2.034%, limit 3.0%
+
+Run 09's grid gave VSS 4.703% at 1.25 times peak, and 4.874% with the
+tile; its maps were not kept, so only the new grid's are committed.
 
 The bench figures of the RTL part are bench_tile_rate_pct = 100 and
 bench_latency_cycles = 8, as before.
@@ -326,8 +346,6 @@ of changed nets: 34 and 35 minutes with 19,166 and then 753 violations for
   was last written; their remaining checks have no verdict here. Sign-off
   needs one whole run, which takes over three hours at the top and did not
   fit after the ECO.
-- The IR maps need the ir check's results of this sign-off and were not
-  made.
 - No hand-off views of the top were written from this database. The top's
   view writer with the derate addition ran once, at SS, in a one-off
   session on this final database with the tile views of section 1: 10,994

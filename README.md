@@ -42,12 +42,13 @@ PASS with all 27 checks that apply, in modes func and shift, with the
 tile's inputs timed at the transition bounds of the specification (run 11).
 The design as a whole is **not signed off**. Run 13's sign-off of the
 top ran in four parts with --only, side by side. Function, logic,
-placement, grid, power, macros, parasitics, corners, LVS and levels pass;
+placement, grid, power, macros, parasitics, corners, IR, LVS and levels
+pass;
 slack fails on the allocator's setup path alone (-45.9 ps, pending) and
 passes hold in both modes; electrical fails on six lane pins 0.6 to 8.4 ps
 over their transition bound (pending); goals and record have no figures in
-a split run; DRC, routing, IR and the remaining timing checks had not
-ended when this was written (run 13, section 4). The top's last whole
+a split run; DRC, routing and the remaining timing checks had not ended
+when this was written (run 13, section 4). The top's last whole
 sign-off run (run 09) failed on slack, IR drop and routing, and the open
 items stand in signoff/pending.
 No release has been made.
@@ -73,6 +74,9 @@ Done in this round:
   hold to +5.4 ps at FF; only the allocator's path misses (-45.9 ps).
   Sign-off's slack check passes hold in both modes at both corners (run
   13), and the pending hold rows of run 09 are removed.
+- Static IR drop passes on the new grid: sign-off's ir check on the final
+  top, and the IR maps at 1.25 times peak, top VDD 1.875% and VSS 1.701%
+  against 2.25%, 2.034% with the tile against 3% (run 13, maps in runs/).
 - Flat timing of the final top passes hold in both modes at both corners
   and setup in shift mode; in func at SS it misses by 43.7 ps on the
   allocator's path (run 09: -96.7 ps on 1,377 endpoints).
@@ -103,10 +107,10 @@ Open:
 - Flat timing fails the same path (-43.7 ps, func at SS, run 13).
 - Six lane pins of tiles 6 and 2 are 0.6 to 8.4 ps over their 100 ps
   transition bound at sign-off, on nets that the routed ECO made (run 13).
-- Sign-off's DRC, routing, IR and timing checks on run 13 had not ended
-  when this was written. The routing check's strip reports held
-  router-checker markers on M2, M3 and M4 at three spots (run 13, section
-  4). The IR maps have not been made on the new grid.
+- Sign-off's DRC, routing and three timing checks (clocks, sdc,
+  constrained) on run 13 had not ended when this was written. The routing
+  check's strip reports held router-checker markers on M2 at y = 97.96 um
+  in several places, and on M3 and M4 at one spot each (run 13, section 4).
 - `make signoff` has not run from an empty build to its end. From recorded
   stage times its critical path is over seven hours: the tile's chain 1 h
   18 min (run 11), the top's stages to global route about 40 min and its
@@ -144,11 +148,11 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 | Top layers | M1 to M7, M8 and M9 power | routed on M2 to M7 with no router marker after the ECO, grid M7 to M9 (run 13); sign-off's routing check found 8 VSS shorts (run 09), whose cause is removed (run 12); on run 13 its strips found router-checker markers at three spots and it had not ended | runs 09, 12, 13 | open |
 | SLVT share | at most 25% per level | tile 7.8% (run 11), top 7.3% final (run 09), 4.4% at global route (run 12), 5.7% after the routed ECO (run 13) | vt-share check, runs 09, 11, 12, 13 | met |
 | Scan | full scan, chains of at most 1,000 | tile 7 chains of 795/796 on clk, 1 of 52 on ring_clk; top 4 of 961 on clk, 1 of 77 on ring_clk; shift simulation passes all 8 tile and 69 top chains | runs 08, 09, scan-shift check | met |
-| Static IR drop | 3% at 1.25 x peak (tile 0.6%, top 1.8% at peak) | tile 0.13% at peak (run 11); top VSS 3.76% at peak, 4.703% at 1.25 x peak on the earlier grid (run 09); new grid VDD 1.50%, VSS 1.36% at peak by sign-off's ir check alone on the routed top before its ECO (run 12) | runs 09, 11, 12 | met at the tile, at the top not yet signed off |
+| Static IR drop | 3% at 1.25 x peak (tile 0.6%, top 1.8% at peak) | tile 0.159% and top 1.875% (VDD) at 1.25 x peak, 2.034% added, by the IR maps; sign-off's ir check passes at both levels (runs 11, 13); run 09's grid gave top VSS 4.703% | runs 09, 11, 13 | met |
 | Placed instances | about 26,000 per tile, 12,500 top | tile 25,504 (run 11); top 74,855 final, 60,959 of them buffers (run 13) | runs 11, 13 | recorded |
 | Mutants | 85% of 30, 70% of 20 | top 100% and 95%; tile 100% and 100% with its ring bench, 95% by its own bench alone | runs 03, 11 | met, 1 survivor at the top listed |
 | Coverage | 90% lines and branches | top 98.9% and 97.5%, tile 99.1% and 98.0% | signoff coverage | met |
-| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS (run 11); top SIGNOFF FAIL on slack, ir and routing, 26 checks pass (run 09); top in parts on run 13: 19 checks pass, slack (allocator setup) and electrical (six lane pins) fail, DRC, routing, IR and three timing checks not ended | runs 09, 11, 13 | open |
+| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS (run 11); top SIGNOFF FAIL on slack, ir and routing, 26 checks pass (run 09); top in parts on run 13: 20 checks pass, slack (allocator setup) and electrical (six lane pins) fail, DRC, routing and three timing checks not ended | runs 09, 11, 13 | open |
 
 ## Using it
 
