@@ -210,7 +210,7 @@ and the project checks (-j 3). Split this way, goals and record have no
 figures to judge, since those come from the other checks of a whole run;
 they fail for that reason alone and say nothing about the design.
 
-Verdicts as of the time this record was written (00:30 UTC, 1 h 47 min after the main and decks parts started):
+Verdicts as of the time this record was written (00:46 UTC, 2 h 3 min after the main and decks parts started):
 
 .. code-block:: text
 
@@ -237,14 +237,14 @@ Verdicts as of the time this record was written (00:30 UTC, 1 h 47 min after the
    main      slack        FAIL      29 of 32   5318 s   setup func SS -45.9 ps (pending);
                                                        both hold rows: nothing fails
    main      frozen       N/A (nothing frozen); antenna N/A (the kit has no antenna rules)
-   decks     lvs          PASS       7 of 7    1814 s
+   decks     lvs          PASS       7 of 7    1814 s   metal and vias traced to the cells' pins
+   decks     drc          PASS       3 of 3    7201 s   the deck on 312 of the die's 1,560 windows
    project   lock         PASS       2 of 2       0 s
    project   levels       PASS       1 of 1      69 s
    project   goals        ERROR      0 of 3            no figures in a split run
    project   record       ERROR      0 of 1            no figures in a split run
    project   rebuilt, faults: N/A (none listed)
    main      routing, clocks, sdc, constrained, exceptions: not ended
-   decks     drc: not ended
 
 Slack: setup in mode func at SS misses by 45.9 ps on 43 of 29,054
 endpoints (335.6 ps in all), from g_tile[3].u_tile/req_slice[1] to
@@ -295,12 +295,16 @@ while the check ran, held these markers:
    strip 2 (x 226 to 320 um):  Corner Spacing on M4 at (300.665, 122.952),
                                nets net27213 and net32457; Min Width on M3 at
                                (312.336, 105.964), net _08179_
-   strips from x = 320 um on: not ended
+   strip 3 (x 320 to 412 um):  12 markers, Metal Spacing and Lef58EolKeepOut
+                               on M2 at y = 97.956 um, x = 349.907, 385.223
+                               and 405.491 um
+   strips from x = 412 um on: not ended
 
 The ECO's router reported no violation at its end, so these markers come
 from a checker that the router's own passes do not run, or from the final
-stage after it; which of the two was not found. Each is a single spot that
-an ECO can reroute.
+stage after it; which of the two was not found. Four of the six spots lie
+on M2 at the same height, y = 97.956 to 97.974 um, on different nets,
+which points to one cause along that line of the spine; it was not traced.
 
 5 Stage times
 =============
@@ -324,13 +328,13 @@ Wall time and peak memory from each stage's log.
 +-------------------------------------+---------+---------------+-------------+
 | sign-off, RTL part                  | -j 3    | 15 min        | not read    |
 +-------------------------------------+---------+---------------+-------------+
-| sign-off, decks part                | -j 6    | not ended     | not read    |
+| sign-off, decks part                | -j 6    | 2 h 2 min     | not read    |
 +-------------------------------------+---------+---------------+-------------+
-| sign-off, main part                 | -j 6    | not ended     | not read    |
+| sign-off, main part                 | -j 6    | > 2 h 3 min   | not read    |
 +-------------------------------------+---------+---------------+-------------+
 
-In the decks part, LVS took 30 minutes, and DRC runs the kit's deck on
-windows of the layout, about 90 s each, six at a time. In the main part, the routing check
+In the decks part, LVS took 30 minutes and DRC 2 h 0 min: the kit's deck
+ran on 312 of the die's 1,560 windows, about 90 s each, six at a time. In the main part, the routing check
 runs the router's checker in vertical strips of about 100 um, about 12
 minutes each at four threads and 10.6 GB.
 
@@ -342,8 +346,9 @@ of changed nets: 34 and 35 minutes with 19,166 and then 753 violations for
 6 Not done, and why
 ===================
 
-- The main and decks parts of the sign-off had not ended when this record
-  was last written; their remaining checks have no verdict here. Sign-off
+- The main part of the sign-off had not ended when this record was last
+  written; its routing, clocks, sdc, constrained and exceptions checks have
+  no verdict here. Sign-off
   needs one whole run, which takes over three hours at the top and did not
   fit after the ECO.
 - No hand-off views of the top were written from this database. The top's
