@@ -31,18 +31,28 @@ $(TOP_BUILD)/10_eco.stamp: $(TOP_BUILD)/9_route.odb $(TOP_TILE_VIEWS) flow/swz_t
 $(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/10_eco.stamp
 	$(call TOP_STAGE,flow/swz_top/eco.tcl,10_eco)
 
-.PHONY: stitch-top cts-top grt-top route-top eco-top
+# The routed ECO writes its extraction beside its database
+$(TOP_BUILD)/10_eco.spef: $(TOP_BUILD)/10_eco.odb ;
+
+# Threshold-voltage swaps on the routed ECO's extraction; no wire changes
+$(TOP_BUILD)/11_vt_eco.stamp: $(TOP_BUILD)/10_eco.odb $(TOP_BUILD)/10_eco.spef $(TOP_TILE_VIEWS) flow/swz_top/vt_eco.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP_BUILD)/11_vt_eco.odb: $(TOP_BUILD)/11_vt_eco.stamp
+	$(call TOP_STAGE,flow/swz_top/vt_eco.tcl,11_vt_eco)
+
+.PHONY: stitch-top cts-top grt-top route-top eco-top vt-eco-top
 stitch-top: $(TOP_BUILD)/6_stitch.odb
 cts-top:    $(TOP_BUILD)/7_cts.odb
 grt-top:    $(TOP_BUILD)/8_global_route.odb
 route-top:  $(TOP_BUILD)/9_route.odb
 eco-top:    $(TOP_BUILD)/10_eco.odb
+vt-eco-top: $(TOP_BUILD)/11_vt_eco.odb
 
 # ----------------------------------------------------------------------------
 # Final database and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/10_eco.odb $(TOP_TILE_VIEWS) flow/swz_top/final.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_SDC) FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/11_vt_eco.odb $(TOP_TILE_VIEWS) flow/swz_top/final.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.sdc &: $(TOP_BUILD)/final.stamp
 	$(call TOP_STAGE,flow/swz_top/final.tcl,final)

@@ -6,7 +6,7 @@ source flow/scripts/kit.tcl
 source flow/scripts/checks.tcl
 source flow/swz_top/corners.tcl
 
-read_db $build/10_eco.odb
+read_db $build/11_vt_eco.odb
 read_corner_views {slow fast}
 read_liberty -corner slow $::env(TILE_BUILD)/swz_tile_ss.lib
 read_liberty -corner fast $::env(TILE_BUILD)/swz_tile_ff.lib
