@@ -288,21 +288,24 @@ crossing between the two clocks is inside the block, and the chip needs no
 relation between them.
 
 The port budgets of section 5 count from the mean clock arrival at the top's
-own registers. The table gives the insertion from the clock port to those
-registers. The record of run 09 keeps no insertion of the final top, so the
-table gives the figures of the last runs that recorded them.
+own registers. The table gives the insertion from the clock port to the
+register clock pins, from the same arrivals that place the port budgets, as
+the final stage of run 14 reported them on its extracted parasitics.
 
-+-----------+---------+-----------+-----------+-----------+----------------------------+
-| Clock     | Corner  | Min (ps)  | Mean (ps) | Max (ps)  | Run                        |
-+===========+=========+===========+===========+===========+============================+
-| clk       | SS      | 482.1     | 503.9     | 603.8     | 07, routed top             |
-+-----------+---------+-----------+-----------+-----------+----------------------------+
-| clk       | FF      | 289.2     | 305.9     | 377.0     | 07, routed top             |
-+-----------+---------+-----------+-----------+-----------+----------------------------+
-| ring_clk  | SS      | 280.3     | 285.2     | 291.9     | 06, clock tree stage       |
-+-----------+---------+-----------+-----------+-----------+----------------------------+
-| ring_clk  | FF      | 172.5     | 176.4     | 181.5     | 06, clock tree stage       |
-+-----------+---------+-----------+-----------+-----------+----------------------------+
++-----------+---------+-----------+-----------+-----------+--------+----------------------+
+| Clock     | Corner  | Min (ps)  | Mean (ps) | Max (ps)  | Sinks  | Run                  |
++===========+=========+===========+===========+===========+========+======================+
+| clk       | SS      | 472.4     | 521.0     | 641.0     | 3,844  | 14, final top        |
++-----------+---------+-----------+-----------+-----------+--------+----------------------+
+| clk       | FF      | 282.3     | 316.0     | 393.1     | 3,844  | 14, final top        |
++-----------+---------+-----------+-----------+-----------+--------+----------------------+
+| ring_clk  | SS      | 260.3     | 267.6     | 277.0     | 77     | 14, final top        |
++-----------+---------+-----------+-----------+-----------+--------+----------------------+
+| ring_clk  | FF      | 161.3     | 167.1     | 174.6     | 77     | 14, final top        |
++-----------+---------+-----------+-----------+-----------+--------+----------------------+
+
+The figures include the useful skew on the allocator's flops (run 12): two
+BUFx4 in front of each, about 55 ps at SS on the worst path of run 14.
 
 The tiles' registers are clocked 13 to 19 ps after the mean of the top's own
 registers at SS, and 18 to 21 ps after at FF (run 06).
@@ -678,8 +681,14 @@ ing_valid at SS, and at most 6.3 ps of hold at SS and 3.6 ps at FF. Those
 grant-select figures match the 11 to 21 ps by which the views read better
 than flat timing on run 12's global route. The top's views take the same
 addition, with an ideal edge at every input, in
-build/swz_top/swz_top_TAG_check_derates.rpt. Neither level's views with
-this addition have been read against flat timing yet.
+build/swz_top/swz_top_TAG_check_derates.rpt. On the final top of run 14,
+timed with the tile's views with this addition and flat, the views read the
+grant selects into tile 3 9.6 ps worse than flat timing (-12.6 against -3.0
+ps) and the allocator's path 2.2 ps worse (-41.9 against -39.7 ps). On
+ing_valid into tiles 4 and 5 the top's timing read +4.5 and +5.3 ps and
+flat timing -2.7 and -1.2 ps; flat timing hangs those ports' input delay
+on a register clocked 13.0 ps later than the top's own timing does, which
+alone is more than the gap (run 14, section 4).
 
 11.2 Hand-off folder
 ~~~~~~~~~~~~~~~~~~~~
@@ -726,14 +735,14 @@ after that procedure has run. ``make handoff-read`` reads the LEF and the three
 Liberty views of both levels and the top's netlist into a fresh session with
 the kit's views, links the top, and fails when the views disagree.
 
-11.3 Views of run 09
+11.3 Views of run 14
 ~~~~~~~~~~~~~~~~~~~~
 
-scripts/handoff_read.tcl was run on views written from the databases of run 09,
-and the table gives what was read. That build is no longer available, and its
-views came before the tile's transition bounds and the grid of section 3.3.
-Whether the top's LEF carries supply pin shapes, and on which layer, was not
-recorded.
+``make handoff`` wrote the views of both levels from the final databases
+of run 14 (the tile of run 11 with its views rewritten, and the top after
+its threshold-voltage ECO), and ``make handoff-read`` read them into a
+fresh session with the kit's views. It gave handoff_read: PASS, and the
+table gives what was read.
 
 +------------------------+--------------------------------------------------------+
 | Item                   | Result of the read                                     |
@@ -744,17 +753,23 @@ recorded.
 +------------------------+--------------------------------------------------------+
 | tile ports             | 4,016 signal ports agree in the same way               |
 +------------------------+--------------------------------------------------------+
-| top outline            | 640.224 x 239.760 um in the LEF                        |
+| supply pins            | both LEF macros carry VDD (POWER) and VSS (GROUND);    |
+|                        | the logical netlists carry none                        |
 +------------------------+--------------------------------------------------------+
-| linked top             | 52,596 instances of 149 masters: 25,896 LVT, 22,852    |
-|                        | RVT and 3,840 SLVT cells and 8 swz_tile                |
+| outlines               | swz_tile 155.520 x 51.840 um, swz_top 640.224 x        |
+|                        | 239.760 um in the LEFs                                 |
 +------------------------+--------------------------------------------------------+
-| Liberty area           | the cell area, not the outline                         |
+| linked top             | 74,863 instances of 158 masters: 42,230 LVT, 28,152    |
+|                        | RVT and 4,473 SLVT cells and 8 swz_tile                |
 +------------------------+--------------------------------------------------------+
-| Liberty supplies       | VDD and VSS appear as input pins without arcs          |
+| tile pins              | every signal pin of the eight tiles is on a net of the |
+|                        | top                                                    |
++------------------------+--------------------------------------------------------+
+| Liberty area           | the cell area, not the outline (swz_tile 4,066.8 um2,  |
+|                        | swz_top 43,208.5 um2)                                  |
 +------------------------+--------------------------------------------------------+
 
-The script reads neither the SDC files, the physical netlists nor the SPEF.
+The read takes neither the SDC files, the physical netlists nor the SPEF.
 The Liberty area is the cell area, so the chip's floorplan must take the size
 of each level from its LEF. A tool that reads supply pins as signal inputs must
 be told that VDD and VSS carry no timing.
