@@ -59,6 +59,10 @@ proc swap_flavour {inst_name flavour} {
   if {![llength $parts] || [lindex $parts 1] eq $flavour} {
     return 0
   }
+  # Flops and clock gates keep their flavour (see data_cells below)
+  if {[regexp {^(ASYNC_DFF|DFF|SDF|DH|DL|ICG)} [lindex $parts 0]]} {
+    return 0
+  }
   set target [lindex $parts 0]_$flavour
   if {[[ord::get_db] findMaster $target] eq "NULL"} {
     return 0
@@ -198,8 +202,10 @@ proc worst_slack_ps {side} {
 }
 
 # Data path cells of a path, from the endpoint back to the launching flop,
-# tile or input port. The capture flop is left alone, since its clock pin
-# and timing checks would change too.
+# tile or input port. Flops and clock gates are left alone: their clock
+# pins load a built tree, and an SLVT flop's larger clock pin took the
+# clock slew at u_allocator.gnt_sel_src[27] to 61.0 ps at TT against
+# sign-off's 60 ps in the first run of this stage (run 14).
 proc data_cells {path_end} {
   set cells {}
   set names {}
@@ -208,11 +214,12 @@ proc data_cells {path_end} {
     if {$inst eq "NULL"} break
     set name [get_full_name $inst]
     if {[string match {g_tile*} $name]} break
+    if {[string match */CLK [get_full_name $pin]]} break
+    if {[regexp {^(ASYNC_DFF|DFF|SDF|DH|DL|ICG)} [get_property $inst ref_name]]} continue
     if {$name ni $names} {
       lappend names $name
       lappend cells $inst
     }
-    if {[string match */CLK [get_full_name $pin]]} break
   }
   return $cells
 }
