@@ -19,13 +19,12 @@ design in the YAOUNDE-SWZ Write-Request Crossbar Specification, cited here as
 the Specification.
 
 The tile is signed off at the input transition bounds of the Specification,
-section 8.5 (SIGNOFF PASS, run 11). The top is not. Its last sign-off run
-ended with SIGNOFF FAIL on slack, static IR drop and routing (run 09), and
-section 12 lists the open items with their figures. Each figure in these
-notes names the run in runs/ that made it. The top's floorplan, grid, clock
-tree stage and ECO stage have changed since run 09, and the top was rebuilt
-with them up to detailed route (run 12) but not signed off. The release run
-that rebuilds and signs off both levels has not been made.
+section 8.5 (SIGNOFF PASS, runs 11 and 14). The top is not. Its last whole
+sign-off run, on the final top of run 14, ended SIGNOFF FAIL with 25
+checks passed and setup open on the allocator's path; section 12 lists
+the open items with their figures. Each figure in these notes names the
+run in runs/ that made it. The release run that rebuilds and signs off
+both levels has not been made.
 
 --------------
 2 Die and pins
@@ -446,10 +445,11 @@ The table gives each level's worst drop in percent of the supply. The top's
 sign-off figures come from the grid of run 09 and its bump file (commit
 4cf18d7). The grid of section 3.3 was measured by sign-off's ir check alone
 on the routed top of run 12 before its ECO, at 56.4 mW of workload power.
-The IR maps at 1.25 times peak were made on the final top of run 13 from
-its sign-off's ir check (in parts, section 4 of its record) and on the tile
-of run 11 from the tile's sign-off; runs/ir_LEVEL_NET.png holds the four
-maps, written by scripts/ir_maps.py through `make ir-maps`.
+The IR maps at 1.25 times peak were made from the ir checks of the whole
+sign-off runs of run 14 (the top of 14a and the tile), which gave the same
+figures as run 13's; runs/ir_LEVEL_NET.png holds the four maps, written by
+scripts/ir_maps.py through `make ir-maps`. That top's workload power at
+sign-off was 56.5 mW (run 14).
 
 +-----------------+-----------+------------+-------------+-----------------------+--------------+
 | Level and rail  | At 1.25 x | Limit at   | At peak     | Place of the worst    | Run          |
@@ -683,10 +683,11 @@ than flat timing on run 12's global route. The top's views take the same
 addition, with an ideal edge at every input, in
 build/swz_top/swz_top_TAG_check_derates.rpt. On the final top of run 14,
 timed with the tile's views with this addition and flat, the views read the
-grant selects into tile 3 9.6 ps worse than flat timing (-12.6 against -3.0
-ps) and the allocator's path 2.2 ps worse (-41.9 against -39.7 ps). On
+grant selects into tile 3 9.6 ps worse than flat timing (-31.7 against -22.1
+ps in 14b, -12.6 against -3.0 in 14a) and the allocator's path 2.2 ps worse
+(-41.9 against -39.7 ps). On
 ing_valid into tiles 4 and 5 the top's timing read +4.5 and +5.3 ps and
-flat timing -2.7 and -1.2 ps; flat timing hangs those ports' input delay
+flat timing -2.7 and -1.2 ps (14a); flat timing hangs those ports' input delay
 on a register clocked 13.0 ps later than the top's own timing does, which
 alone is more than the gap (run 14, section 4).
 
@@ -740,7 +741,7 @@ the kit's views, links the top, and fails when the views disagree.
 
 ``make handoff`` wrote the views of both levels from the final databases
 of run 14 (the tile of run 11 with its views rewritten, and the top after
-its threshold-voltage ECO), and ``make handoff-read`` read them into a
+its second threshold-voltage ECO, 14b), and ``make handoff-read`` read them into a
 fresh session with the kit's views. It gave handoff_read: PASS, and the
 table gives what was read.
 
@@ -759,8 +760,8 @@ table gives what was read.
 | outlines               | swz_tile 155.520 x 51.840 um, swz_top 640.224 x        |
 |                        | 239.760 um in the LEFs                                 |
 +------------------------+--------------------------------------------------------+
-| linked top             | 74,863 instances of 158 masters: 42,230 LVT, 28,152    |
-|                        | RVT and 4,473 SLVT cells and 8 swz_tile                |
+| linked top             | 74,863 instances of 157 masters: 42,233 LVT, 28,152    |
+|                        | RVT and 4,470 SLVT cells and 8 swz_tile                |
 +------------------------+--------------------------------------------------------+
 | tile pins              | every signal pin of the eight tiles is on a net of the |
 |                        | top                                                    |
@@ -779,58 +780,50 @@ be told that VDD and VSS carry no timing.
 -------------
 
 The design is not signed off. The table lists the open items with their last
-figures and the state of its fix. The first five items stand in
-signoff/pending.
+figures and the state of its fix. The first two items stand in
+signoff/pending; the others are the project's own.
 
 +----------------------+------------------------------------------+------------------------+
 | Item                 | Figure                                   | State                  |
 +======================+==========================================+========================+
-| Top setup, func, SS  | -45.9 ps at u_allocator.squash[6] after  | Three attempts         |
-|                      | the routed ECO, 44 endpoints, TNS -335.6 | recorded (runs 06, 09, |
-|                      | ps; -43.7 ps flat; on the path from tile | 12). Slice decode in   |
-|                      | 3's request register through slice       | the tile is left.      |
-|                      | decode, pick and grant OR (run 13).      |                        |
+| Top setup, func, SS  | -41.9 ps at u_allocator.gnt_ok[6], on    | Four attempts          |
+|                      | the path from tile 3's request register  | recorded (runs 06, 09, |
+|                      | through slice decode, pick and grant OR; | 12, 14). Slice decode  |
+|                      | 12 endpoints, TNS -219.9 ps, with three  | in the tile is left.   |
+|                      | grant selects into tiles 3 and 7 down to |                        |
+|                      | -31.7 ps (run 14, views with derates).   |                        |
 |                      | -92.1 ps at the sign-off of run 09.      |                        |
 +----------------------+------------------------------------------+------------------------+
-| Top lane pin         | Six lane pins of tiles 6 and 2 over      | Global route now       |
-| transitions          | their 100 ps bound at sign-off, worst    | repairs slew with a    |
-|                      | 108.4 ps, on nets that the routed ECO    | 25% margin; not yet    |
-|                      | made (run 13).                           | used.                  |
+| Flat timing, setup,  | -39.7 ps, TNS -1,004.1 ps: the           | Run 09 read -96.7 ps,  |
+| func, SS             | allocator's path, and grant selects into | run 13 -43.7 ps.       |
+|                      | tile 3 at -22.1 ps (run 14). The other   |                        |
+|                      | three runs pass.                         |                        |
 +----------------------+------------------------------------------+------------------------+
-| Flat timing, setup,  | -43.7 ps, TNS -1,548.4 ps, on the        | Run 09 read -96.7 ps.  |
-| func, SS             | allocator's path; -22.1 ps on grant      | Views now carry the    |
-|                      | selects into tile 3 (run 13). The other  | derate of each input   |
-|                      | three runs pass.                         | (section 11.1).        |
+| Sign-off in one run  | tile SIGNOFF PASS (run 14). Top: one     | A whole run on the     |
+|                      | whole run SIGNOFF FAIL with 25 checks    | final database, and    |
+|                      | passed, slack open; routing and          | make signoff from a    |
+|                      | electrical failed on two stale pending   | clean checkout, the    |
+|                      | rows only, clocks on one clock pin at TT | release run, have not  |
+|                      | (61.0 ps against 60), which the final    | been made.             |
+|                      | database no longer has (run 14, 14a and  |                        |
+|                      | 14b).                                    |                        |
 +----------------------+------------------------------------------+------------------------+
-| Top routing, shorts  | 8 at the sign-off of run 09, between the | The routing check on   |
-|                      | top's VSS on M2 and the tiles' M2        | run 13 had not ended;  |
-|                      | obstructions. The rows now stop one row  | its strips held        |
-|                      | from each tile (run 12).                 | router-checker markers |
-|                      |                                          | at three spots.        |
-+----------------------+------------------------------------------+------------------------+
-| Static IR drop, top  | 3.76% at peak against 1.8%, and 4.703%   | M8 pairs in the grid.  |
-| VSS                  | at 1.25 x peak, 4.874% with the tile     | Sign-off's ir check    |
-|                      | against 3% (run 09, earlier grid)        | alone on the routed    |
-|                      |                                          | top: VDD 1.50%, VSS    |
-|                      |                                          | 1.36% (run 12). IR     |
-|                      |                                          | maps not made.         |
+| Run time             | make signoff's critical path over seven  | open                   |
+|                      | hours from recorded stage times; the     |                        |
+|                      | top's whole sign-off alone took 3 h 16   |                        |
+|                      | min (run 14).                            |                        |
 +----------------------+------------------------------------------+------------------------+
 | IR maps in the hand- | make ir-maps writes the four maps to     | open                   |
 | off                  | build/own/ir_maps, and make handoff does |                        |
 |                      | not collect them                         |                        |
 +----------------------+------------------------------------------+------------------------+
-| Sign-off in one run  | tile SIGNOFF PASS (run 11), top SIGNOFF  | make signoff from a    |
-|                      | FAIL on slack, ir and routing with 26    | clean checkout, the    |
-|                      | checks passed (run 09)                   | release run, has not   |
-|                      |                                          | been made.             |
-+----------------------+------------------------------------------+------------------------+
 | DRC coverage         | the kit's deck ran on 312 of the top's   | sampled by the sign-   |
-|                      | 1,560 windows (run 09) and on 36 of the  | off command            |
-|                      | tile's 96 (run 11)                       |                        |
+|                      | 1,560 windows and on 36 of the tile's 96 | off command            |
+|                      | (run 14)                                 |                        |
 +----------------------+------------------------------------------+------------------------+
 | Testbench            | top mutant 110 survives, equivalent at   | listed in the README   |
 |                      | the top's ports; tile mutant 102 is      |                        |
 |                      | caught by the tile's ring bench and      |                        |
 |                      | survives by the design's own bench alone |                        |
-|                      | (runs 03, 11)                            |                        |
+|                      | (runs 03, 11, 14)                        |                        |
 +----------------------+------------------------------------------+------------------------+

@@ -112,9 +112,30 @@ Each run has a record of its own in this folder.
 |     |       |         |                 |          |             |          |          | check not | um, 74,855    |
 |     |       |         |                 |          |             |          |          | ended     | cells         |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 14  | top   | 6ff4b6d | threshold-      | -41.9    | -166.6      | +5.4     | not run  | no wire   | 74,855 cells, |
+|     |       |         | voltage ECO,    |          |             |          |          | changed   | 6.0% SLVT     |
+|     |       |         | flops too (14a) |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 14  | top   | 6ff4b6d | sign-off of     | -41.9    | -166.6      | +5.4     | not run  | 0 judged, | 49.6% of      |
+|     |       |         | 14a, SIGNOFF    |          |             |          |          | no router | 640.2 x 239.8 |
+|     |       |         | FAIL, 25 passed |          |             |          |          | marker    | um            |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 14  | top   | e9c8ddf | threshold-      | -41.9    | -219.9      | +5.4     | not run  | no wire   | 74,855 cells, |
+|     |       |         | voltage ECO,    |          |             |          |          | changed   | 6.0% SLVT     |
+|     |       |         | flops kept      |          |             |          |          |           |               |
+|     |       |         | (14b), final    |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 14  | top   | e9c8ddf | flat timing of  | -39.7    | -1,004.1    | +5.4     | not run  | not run   | 49.6%         |
+|     |       |         | 14b             | flat     | flat        | flat     |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 14  | tile  | 6ff4b6d | sign-off,       | +1.9     | 0.0         | +4.1     | not run  | 0 judged  | 53.3% of      |
+|     |       |         | SIGNOFF PASS,   |          |             |          |          |           | 155.5 x 51.8  |
+|     |       |         | views rewritten |          |             |          |          |           | um            |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 
 Run 03 is the mutant analysis of the function checks and has no layout. Run
 10 is the schedule of `make signoff` from recorded stage times and built
 nothing. Run 12's stages up to global route read the tile of run 11. Run
 13 continues run 12's database; its sign-off ran in parts (its record,
-section 4).
+section 4). Run 14 continues run 13's routed ECO database with stages run
+by hand on the commit named (its record, introduction).

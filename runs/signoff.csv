@@ -20,16 +20,16 @@ swz_top,bench_latency_cycles,8
 swz_top,bench_steady_end_ns,9997.9
 swz_top,bench_steady_start_ns,8220.1
 swz_top,bench_tile_rate_pct,100
-swz_top,cell_area_um2,8193.67
+swz_top,cell_area_um2,10675.4
 swz_top,core_area_um2,151861
 swz_top,die_area_um2,153500
 swz_top,excepted_endpoints,376
 swz_top,exceptions,17
-swz_top,hold_slack_ns,-0.005305
+swz_top,hold_slack_ns,0.005373
 swz_top,max_delays_ns,0.8889
 swz_top,period_ns,0.8889
-swz_top,power_mw,52.8728
-swz_top,setup_slack_ns,-0.092051
+swz_top,power_mw,56.5117
+swz_top,setup_slack_ns,-0.041896
 swz_top,synth_cells,14364
 swz_top,timed_endpoints,74140
-swz_top,wire_length_um,2.95423e+06
+swz_top,wire_length_um,2.96691e+06
