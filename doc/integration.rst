@@ -804,9 +804,9 @@ signoff/pending; the others are the project's own.
 |                      | passed, slack open; routing and          | make signoff from a    |
 |                      | electrical failed on two stale pending   | clean checkout, the    |
 |                      | rows only, clocks on one clock pin at TT | release run, have not  |
-|                      | (61.0 ps against 60), which the final    | been made.             |
-|                      | database no longer has (run 14, 14a and  |                        |
-|                      | 14b).                                    |                        |
+|                      | (61.0 ps against 60) at a flop that the  | been made.             |
+|                      | final database has in LVT again; no      |                        |
+|                      | clocks check has judged that (run 14).   |                        |
 +----------------------+------------------------------------------+------------------------+
 | Run time             | make signoff's critical path over seven  | open                   |
 |                      | hours from recorded stage times; the     |                        |

@@ -260,7 +260,13 @@ the final top of 14b, with the pending list as committed:
    electrical   PASS     13 of 13    2070 s
    slack        OPEN     29 of 30    2070 s  setup func SS -41.9 ps, 12 of
                                              29,054 endpoints, 219.9 ps
-   clocks       not ended when this was written
+   clocks       not ended: it waits on the timing audit, which had run
+                from 05:52 UTC when the run was stopped at 06:21
+
+In 14b every flop and clock gate has the master it had in run 13 (the two
+final DEFs hold no SLVT flop or clock gate; 14a's held three), so
+u_allocator.gnt_sel_src[27] is an SDFHx1 LVT again. No clocks check has
+judged 14b.
 
 Electrical alone was also run on 14a with the pending list as committed:
 PASS, 13 of 13 (39 min, 7.6 GB), SIGNOFF PARTIAL.
@@ -346,7 +352,7 @@ Wall time and peak memory from each stage's log or /usr/bin/time.
    top threshold-voltage ECO (14b)       12        3 min 22 s   2.1 GB
    top final stage (14b)                 12        18 min 12 s  11.4 GB
    top GDS merge (14b)                   1         58 s         2.6 GB
-   top sign-off, clocks, slack and       -j 6      not ended when written
+   top sign-off, clocks, slack and       -j 6      stopped after 1 h 3 min
    electrical (14b)
    own checks of the top (14a): vt-share, channels, targets, scan shift
                                          1 each    10 min       4.2 GB
@@ -358,6 +364,11 @@ repair_timing for want of wire values (RSZ-0089, 2 min 30 s); the second,
 with them, in repair_timing's threshold swap (signal 11, 2 min 12 s). The
 third, with the tile ECO's swap procedure in place of repair_timing, is
 the one above. The first two wrote no database.
+
+`make ci` (through .ci/run, empty HOME) on a clean clone of commit 797dec1,
+which holds this run's code: "ci: 12 passed, 0 failed" in 23 min 17 s.
+The commits after it change only the README, this record and the
+integration notes.
 
 8 Not done, and why
 ===================

@@ -57,8 +57,11 @@ on one pin: 61.0 ps of clock slew at TT against 60 ps at a flop that the
 ECO had swapped to SLVT. The ECO now keeps flops in their flavour (14b),
 and on that database, whose wires are the same, `signoff run --only
 clocks,slack,electrical` passed electrical (13 of 13) and left slack
-open on its pending row (-41.9 ps, 12 endpoints); its clocks check had not
-ended when this was written.
+open on its pending row (-41.9 ps, 12 endpoints); its clocks check waits
+on a timing audit of over an hour and had not ended when the run was
+stopped at landing. In 14b every flop and clock gate has the flavour it
+had in run 13 (compared in the final DEFs), so the pin that failed is an
+LVT flop again; no clocks check has judged that.
 No release has been made.
 
 ![Routed top](runs/swz_top_layout.png)
@@ -169,7 +172,7 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 | Placed instances | about 26,000 per tile, 12,500 top | tile 25,504 (run 11); top 74,855 final, 60,959 of them buffers (runs 13, 14) | runs 11, 14 | recorded |
 | Mutants | 85% of 30, 70% of 20 | top 100% and 95%; tile 100% and 100% with its ring bench, 95% by its own bench alone | runs 03, 11 | met, 1 survivor at the top listed |
 | Coverage | 90% lines and branches | top 98.9% and 97.5%, tile 99.1% and 98.0% | signoff coverage | met |
-| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS (run 14); top SIGNOFF FAIL, 25 checks pass, slack open, routing and electrical fail on stale pending rows only, clocks on one clock pin at TT on 14a; on 14b electrical passes and slack is open, clocks not ended when written | run 14 | open |
+| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS (run 14); top SIGNOFF FAIL, 25 checks pass, slack open, routing and electrical fail on stale pending rows only, clocks on one clock pin at TT on 14a; on 14b electrical passes and slack is open, clocks not ended | run 14 | open |
 
 ## Using it
 
