@@ -132,10 +132,23 @@ Each run has a record of its own in this folder.
 |     |       |         | SIGNOFF PASS,   |          |             |          |          |           | 155.5 x 51.8  |
 |     |       |         | views rewritten |          |             |          |          |           | um            |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 15  | top   | e9c8ddf | sign-off of     | -41.9    | -219.9      | +5.4     | not run  | drc pass, | 49.6% of      |
+|     |       |         | 14b, FAIL on    |          |             |          |          | routing   | 640.2 x 239.8 |
+|     |       |         | clocks          |          |             |          |          | not read  | um            |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 15  | tile  | de8c01d | ECO, empty      | +2.1     | 0.0         | +4.3     | not run  | not run   | 53.3%         |
+|     |       |         | build           |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 15  | top   | de8c01d | global route,   | -54.6    | -279.2      | +2.6     | not read | not run   | 76,250 cells  |
+|     |       |         | empty build,    |          |             |          |          |           |               |
+|     |       |         | 25% slew margin |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 
 Run 03 is the mutant analysis of the function checks and has no layout. Run
 10 is the schedule of `make signoff` from recorded stage times and built
 nothing. Run 12's stages up to global route read the tile of run 11. Run
 13 continues run 12's database; its sign-off ran in parts (its record,
 section 4). Run 14 continues run 13's routed ECO database with stages run
-by hand on the commit named (its record, introduction).
+by hand on the commit named (its record, introduction). Run 15's
+build folders were lost with the machine before they ended; its figures
+were read from the logs as the runs went on.

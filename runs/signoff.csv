@@ -28,7 +28,7 @@ swz_top,exceptions,17
 swz_top,hold_slack_ns,0.005373
 swz_top,max_delays_ns,0.8889
 swz_top,period_ns,0.8889
-swz_top,power_mw,56.5117
+swz_top,power_mw,56.5103
 swz_top,setup_slack_ns,-0.041896
 swz_top,synth_cells,14364
 swz_top,timed_endpoints,74140
