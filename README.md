@@ -23,7 +23,11 @@ row names another run. Run 14 took run 13's routed ECO database of the top
 routed ECO on 12d0e81) through the threshold-voltage ECO and final stages,
 first on commit 6ff4b6d (14a) and then on e9c8ddf (14b, the final top),
 with the tile of run 11 (commit 20da092) and its views rewritten on
-6ff4b6d. Both levels had one whole sign-off run each, the top's on 14a. The head's global route script keeps a 25% slew margin that no
+6ff4b6d. Both levels had one whole sign-off run each, the top's on 14a.
+Run 15 (`runs/15_top_signoff_empty_builds.rst`) ran the whole sign-off
+of 14b and rebuilt the design from an empty build on commit de8c01d,
+whose files other than the README, the run records and signoff/pending
+are those of the head. The head's global route script keeps a 25% slew margin that no
 layout has been built with (run 13, section 2), so `make final-top` on
 this machine would rebuild the top from its scan stitch. The RTL is that of
 commit 11688f0. Each figure names the run in `runs/` or the check that
@@ -43,6 +47,10 @@ The tile is **signed off**: `signoff run signoff/swz_tile.toml` gave SIGNOFF
 PASS with all 28 checks that apply, in modes func and shift, with the
 tile's inputs timed at the transition bounds of the specification and its
 views carrying their input derates (run 14; first signed off in run 11).
+`make signoff` from an empty build on commit de8c01d rebuilt the tile
+exactly as in run 11 and signed it off again (SIGNOFF PASS, 28 checks,
+15 min at -j 6), with every own check of the tile passing (run 15).
+
 The design as a whole is **not signed off**. One whole `signoff run signoff/swz_top.toml` on the final top of run 14
 (its first threshold-voltage ECO, 14a) ended SIGNOFF FAIL after 3 h 16
 min, with 25 checks passed: DRC (the deck on 312 of the die's 1,560
@@ -61,7 +69,12 @@ open on its pending row (-41.9 ps, 12 endpoints); its clocks check waits
 on a timing audit of over an hour and had not ended when the run was
 stopped at landing. In 14b every flop and clock gate has the flavour it
 had in run 13 (compared in the final DEFs), so the pin that failed is an
-LVT flop again; no clocks check has judged that.
+LVT flop again. The whole sign-off run of 14b (run 15) still failed
+clocks at that pin, by 0.879 ps (60.879 ps at TT), with slack open and
+the other checks read passing. The cause is the pin's driver, the second
+of the two BUFx4 of useful skew in front of the allocator's flops, which
+the clock tree stage places but does not size. The flop's flavour was
+worth 0.17 ps.
 No release has been made.
 
 ![Routed top](runs/swz_top_layout.png)
@@ -138,6 +151,11 @@ Open:
 - The head's global route script (25% slew margin, run 13) has built no
   layout; `make` on this machine would rebuild the top from its scan
   stitch.
+- Clock slew at TT: 60.879 ps at u_allocator.gnt_sel_src[27]/CLK
+  against 60 ps, behind a useful-skew BUFx4 (run 15, section 2). The fix
+  (SLVT on such a buffer in the threshold-voltage ECO, or a stronger skew
+  buffer at the clock tree stage) is not written, because no routed top
+  was left to check it on.
 - Release 1.0 has not been made.
 
 Known weaknesses of the bench: top mutant 110 survives the top's mutants
@@ -172,7 +190,7 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 | Placed instances | about 26,000 per tile, 12,500 top | tile 25,504 (run 11); top 74,855 final, 60,959 of them buffers (runs 13, 14) | runs 11, 14 | recorded |
 | Mutants | 85% of 30, 70% of 20 | top 100% and 95%; tile 100% and 100% with its ring bench, 95% by its own bench alone | runs 03, 11 | met, 1 survivor at the top listed |
 | Coverage | 90% lines and branches | top 98.9% and 97.5%, tile 99.1% and 98.0% | signoff coverage | met |
-| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS (run 14); top SIGNOFF FAIL, 25 checks pass, slack open, routing and electrical fail on stale pending rows only, clocks on one clock pin at TT on 14a; on 14b electrical passes and slack is open, clocks not ended | run 14 | open |
+| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS (runs 14, 15, the latter from an empty build); top SIGNOFF FAIL on 14a (25 checks pass, slack open, routing and electrical on stale pending rows only, clocks on one pin) and on 14b (clocks on one pin at TT by 0.879 ps, slack open, routing, ir and macros not read) | runs 14, 15 | open |
 
 ## Using it
 
