@@ -129,10 +129,11 @@ sign-off run of section 1 held 26 GB.
 
 On the new machine, `make signoff` started at 15:24 UTC on a clean clone
 of commit de8c01d with an empty build folder, with nothing else on the
-machine but function tests of eight threads at most. From recorded stage
+machine but unit benches of three threads at most. From recorded stage
 times its critical path is over nine hours, so it could not end in this
-working session. It was run to measure the stages alone and was stopped
-at landing. Stage times so far (from each stage's log):
+working session. It was run to measure the stages alone, and was stopped
+at 16:38 UTC when the top's detailed route had just started, to leave the
+machine to CI. Stage times (from each stage's log):
 
 .. code-block:: text
 
@@ -146,11 +147,46 @@ at landing. Stage times so far (from each stage's log):
    tile clock tree          8         98.1 s       1.4 GB
    tile global route        8         209.8 s      1.6 GB
    tile detailed route      8         1,397.2 s    11.8 GB
-   own check xsim           1         1.5 s        0.1 GB   36 passed, 0 failed
+   tile ECO                 8         67.2 s       1.7 GB
+   tile final stage         8         70.8 s       2.0 GB
+   tile GDS merge           1         5.6 s        0.6 GB
+   tile views, SS TT FF     4 each    74.2, 62.9, 62.7 s, side by side, 1.0 GB
+   top floorplan to pins    12        46.0 s       0.7 GB
+   top placement            12        324.5 s      4.0 GB
+   top scan stitch          12        25.9 s       1.4 GB
+   top clock tree           12        248.1 s      1.6 GB
+   top global route         12        1,678.0 s    3.5 GB
+   tile sign-off, whole     -j 6      896.6 s      6.4 GB
 
 The tile's detailed route took 23 min 17 s alone here against 1 h 0 min
-under load in section 3, and the tile's chain to detailed route 35
-minutes in all.
+under load in section 3. The tile's chain with its views took 37 minutes,
+and the top reached the end of its global route 74 minutes after the
+start.
+
+The tile's ECO gave +2.1 ps setup at SS and +4.3 ps hold at FF at 53.3%,
+as in run 11. The tile's whole sign-off ran beside the top's stages:
+
+.. code-block:: text
+
+   SIGNOFF PASS swz_tile: 28 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults
+   figures: setup_slack_ns=0.001906 hold_slack_ns=0.004075
+   power_mw=3.7063 synth_cells=20639
+
+The own checks of the tile that `make signoff` runs all passed:
+
+.. code-block:: text
+
+   xsim                 36 passed, 0 failed
+   scan-shift-tile      8 passed, 0 failed
+   vt-share-tile        SLVT 7.8% of 25504 cells, limit 25%
+   utilization-tile     1 passed, 0 failed
+   targets-tile-final   18 passed, 0 failed
+
+The top's global route gave the figures of section 3 exactly: -136.8 ps
+at SS before repair, -54.6 ps (TNS -279.2 ps) after, +2.6 ps hold at FF,
+76,250 cells, 2,160 slew buffers, and no overflow on any layer (M3 the
+fullest at 64.8%).
 
 5 Not done, and why
 ===================
@@ -160,5 +196,11 @@ minutes in all.
   outside signoff/pending.
 - The fix of the clock slew at the useful-skew buffers (section 2) was not
   written, since no routed top was left to check it on.
-- Neither empty build reached the top's detailed route, so `make signoff`
-  has still not run to its end.
+- Neither empty build got past the start of the top's detailed route, so
+  `make signoff` has still not run to its end. By the stage times above
+  and those of runs 12 to 14, the top's detailed route, routed ECO, final
+  stage and sign-off would need about 7 h 30 min more after its global
+  route.
+- The allocator's RTL change (slice decode in the tile's broadcast
+  register) has not been made. It needs its design review, interface,
+  documentation and pin placement before it can land.

@@ -134,7 +134,7 @@ Open:
   The path is held from both ends (the tile's clock-to-output at req_slice
   is 444.5 ps at SS). Decoding the slice in the tile's broadcast register
   would take a stage off the path. It changes the RTL and the tile's
-  interface and needs the review of the plan, and was not started.
+  interface and needs the review of the plan, and has not been made.
 - Flat timing fails the same paths (-39.7 ps, TNS -1,004.1 ps). In 14a
   it also failed ing4_valid and ing5_valid into tiles 4 and 5 by 2.7 and
   1.2 ps, where flat timing hangs the input delay on a register clocked
@@ -144,13 +144,14 @@ Open:
   run of the top has yet ended without a failure outside signoff/pending.
 - `make signoff` has not run from an empty build to its end. From recorded
   stage times its critical path is over seven hours: the tile's chain 1 h
-  18 min (run 11), the top's stages to global route about 40 min and its
+  18 min under load (run 11) or 37 min alone with its views (run 15), the
+  top's stages to global route about 40 min and its
   detailed route 1 h 56 min (run 12), the routed ECO 1 h 44 min (run 13),
   the threshold-voltage ECO 4 min and the final stage 25 min (run 14), and
   the top's sign-off, 3 h 16 min whole at -j 12 (run 14).
-- The head's global route script (25% slew margin, run 13) has built no
-  layout; `make` on this machine would rebuild the top from its scan
-  stitch.
+- The head's global route script (25% slew margin, run 13) has built the
+  top to global route twice from an empty build (run 15, -54.6 ps at SS
+  after repair on the first), but no routed top.
 - Clock slew at TT: 60.879 ps at u_allocator.gnt_sel_src[27]/CLK
   against 60 ps, behind a useful-skew BUFx4 (run 15, section 2). The fix
   (SLVT on such a buffer in the threshold-voltage ECO, or a stronger skew
