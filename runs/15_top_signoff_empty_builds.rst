@@ -188,6 +188,10 @@ at SS before repair, -54.6 ps (TNS -279.2 ps) after, +2.6 ps hold at FF,
 76,250 cells, 2,160 slew buffers, and no overflow on any layer (M3 the
 fullest at 64.8%).
 
+`make ci` through .ci/run, with an empty HOME, on a clean clone of commit
+02daa7d (this run's records on the code of de8c01d) after the empty
+build was stopped: "ci: 12 passed, 0 failed" in 9 min 50 s.
+
 5 Not done, and why
 ===================
 
