@@ -155,3 +155,52 @@ those of the Specification, section 12.2.
 |      |                          |           | and spine repeaters are    | a bound of       |
 |      |                          |           | inserted after synthesis.  | 37,500.          |
 +------+--------------------------+-----------+----------------------------+------------------+
+
+1.1 One-hot request slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Findings T1 and T2 come from the review of the one-hot request slice, a change
+of the tile's interface, and are given in the table.
+
++------+--------------------------+-----------+----------------------------+------------------+
+| No.  | Failing case             | Severity  | Fix or reason for none     | Covered by       |
++======+==========================+===========+============================+==================+
+| T1   | The tile gains 38        | serious   | The tile's floorplan takes | Die area goals   |
+|      | flip-flops (19 in B and  |           | the frozen outline of      | of the tile and  |
+|      | 19 in P) and 19 ports.   |           | 155.520 x 51.840 um, and   | the top at       |
+|      | Its floorplan derives    |           | section 7.1 says so. Its   | sign-off, tile   |
+|      | the outline from the     |           | inner edge then needs 17.5 | utilization      |
+|      | synthesized area, which  |           | pin sites per um of the    | check            |
+|      | at freeze left 2.9 um²   |           | 24.3 that section 7.2      |                  |
+|      | of placed area before    |           | gives, and the added cells |                  |
+|      | the next row pair        |           | raise run 11's final       |                  |
+|      | (Specification, section  |           | utilization of 53.3% by    |                  |
+|      | 7.1). The new flops with |           | about 0.2 points, inside   |                  |
+|      | their scan cells and     |           | the check's band of 53 to  |                  |
+|      | tree allowance, and the  |           | 55%.                       |                  |
+|      | 19 port buffers, take at |           |                            |                  |
+|      | least 16.1 um². The tile |           |                            |                  |
+|      | then grows to 157.248 x  |           |                            |                  |
+|      | 52.380 um (8,236.7 um²   |           |                            |                  |
+|      | against the frozen       |           |                            |                  |
+|      | 8,062.2 um²), and the    |           |                            |                  |
+|      | top to 647.136 x 239.760 |           |                            |                  |
+|      | um (155,157 um² against  |           |                            |                  |
+|      | 153,500.2 um²).          |           |                            |                  |
++------+--------------------------+-----------+----------------------------+------------------+
+| T2   | Sections 7.2 and 7.4 of  | minor     | Both figures are derived   | Top's next       |
+|      | the Specification keep   |           | again. The spine keeps its | global route     |
+|      | figures derived from the |           | height, because run 06     |                  |
+|      | old pin counts. With     |           | found M4 at 37% and M6 at  |                  |
+|      | 2,710 inner pins over    |           | 19% usage.                 |                  |
+|      | 139 um the edge needs    |           |                            |                  |
+|      | 19.5 pins per um, not    |           |                            |                  |
+|      | 19.4. Beside the         |           |                            |                  |
+|      | allocator the 2,608 lane |           |                            |                  |
+|      | wires and four tiles' 25 |           |                            |                  |
+|      | request, 13 grant and 3  |           |                            |                  |
+|      | credit wires make 2,772  |           |                            |                  |
+|      | wires, which fill 76 um, |           |                            |                  |
+|      | not about 2,700 and 74   |           |                            |                  |
+|      | um.                      |           |                            |                  |
++------+--------------------------+-----------+----------------------------+------------------+

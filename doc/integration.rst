@@ -148,13 +148,13 @@ pin. The table lists the pin groups.
 | south (inner), bit     | bit i of bc_out_* with bit i of the seven      | 2,608  | M3, M5  |
 | columns                | bc_in lanes                                    |        |         |
 +------------------------+------------------------------------------------+--------+---------+
-| south (inner), control | clk, ring_clk, core_rst, cold_rst, ring_rst,   | 83     | M3, M5  |
+| south (inner), control | clk, ring_clk, core_rst, cold_rst, ring_rst,   | 102    | M3, M5  |
 | column                 | tile_id, req_valid, req_slice, gnt_ok,         |        |         |
 |                        | gnt_sel_*, crd_up, ring_in_*, ring_out_*,      |        |         |
 |                        | scan_en, scan_in, scan_out                     |        |         |
 +------------------------+------------------------------------------------+--------+---------+
 
-The tile has 1,325 pins on its outer edge and 2,691 on its inner edge, 4,016
+The tile has 1,325 pins on its outer edge and 2,710 on its inner edge, 4,035
 in all. The pins take every second track of M3 and M5 clear of the M5 straps,
 and both edges share one x scale, so a column lies at the same x on both
 edges (Specification, section 7.2).

@@ -194,7 +194,7 @@ The tile shows its broadcast register B on the ports of the table, on clk.
 Port         Dir  Width  Description
 ===========  ===  =====  =============================
 req_valid    out  1      B holds a request
-req_slice    out  5      physical slice of the request
+req_slice    out  24     physical slice, one-hot
 bc_out_data  out  256    sector
 bc_out_be    out  32     byte enables
 bc_out_addr  out  28     in-slice address
@@ -303,8 +303,10 @@ that rate.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 In every cycle the tile shows its broadcast register B on req_valid, req_slice
-and bc_out_*. The bc_out fields carry no meaning while req_valid is low. The
-top answers the request of cycle k in cycle k+1 with the signals of the table.
+and bc_out_*. While req_valid is high, req_slice has exactly one bit set, that
+of the request's physical slice. req_slice and the bc_out fields carry no
+meaning while req_valid is low. The top answers the request of cycle k in
+cycle k+1 with the signals of the table.
 
 +------------------------+------------------------------------------------------+
 | Signal in cycle k+1    | Meaning                                              |

@@ -118,7 +118,8 @@ op     2     opcode, carried unchanged
 
 The lane that a tile drives onto the spine carries data, be, tag, op and the
 28-bit in-slice address, 326 bits in all. Beside it the tile drives req_valid
-and the 5-bit physical slice req_slice to the allocator. The egress word is the
+and the physical slice, one-hot in the 24 bits of req_slice, to the allocator
+(section 3.5). The egress word is the
 lane with the 3-bit source cluster (src) and valid, which is again 330 bits.
 
 3.2 Pipeline
@@ -203,6 +204,16 @@ a deny, and the skid entry catches the request that they deliver. A replay that
 is denied again swaps again while the skid entry holds, so the skid entry never
 overflows (Design Review, R1). The Port and Register Interface, section 10.4,
 shows the sequence cycle by cycle.
+
+B and P hold the physical slice one-hot in 24 bits, which B shows on req_slice.
+The remap lookup gives the five-bit slice, which the skid entry keeps in five
+bits. A decoder after the skid select turns it into the one-hot word ahead of
+B's swap select, so the decode lies inside the tile's cycle from S4 to B. The
+remap table takes values 0 to 23 only (the Port and Register Interface, section
+6), so B holds exactly one bit set whenever req_valid is high. The allocator
+then takes each slice's request bit straight from the spine (section 8.4). The
+one-hot word costs 38 flip-flops a tile (19 in B and 19 in P) and 19 pins on
+the inner edge.
 
 3.6 Crossbar
 ~~~~~~~~~~~~
@@ -488,6 +499,11 @@ tree and repair (251 um²) and the taps (48 um²), a growth of 30%. That gives a
 core of 7,667 um², and a die of 155.52 x 51.84 um with a core of 154.44 x
 49.68 um on the row and site grid (run 02).
 
+The outline was frozen with the RTL, and the top's floorplan rests on it. Later
+changes are budgeted inside it. The one-hot request slice (section 3.5) adds 38
+flip-flops and 19 ports, and the floorplan then expects 54.4% after the tree and
+repair.
+
 7.2 Tile pins
 ~~~~~~~~~~~~~
 
@@ -502,20 +518,20 @@ outer  ing_*                                                 332
 outer  egr0_* to egr2_*                                      990
 outer  crd_return                                            3
 outer  total                                                 1,325
-inner  req_valid, req_slice, bc_out_*                        332
+inner  req_valid, req_slice, bc_out_*                        351
 inner  bc_in_* (seven lanes of 326)                          2,282
 inner  gnt_ok, gnt_sel_valid, gnt_sel_src                    13
 inner  crd_up                                                3
 inner  ring_in_*, ring_out_*                                 36
 inner  clk, ring_clk, core_rst, cold_rst, ring_rst, tile_id  8
 inner  scan_en, scan_in, scan_out                            17
-inner  total                                                 2,691
+inner  total                                                 2,710
 =====  ====================================================  =====
 
 The pins are on M3 and M5, the vertical layers, with one pin on every second
 track so that each pin keeps a free track beside it. At pitches of 36 nm on M3
 and 48 nm on M5 that gives 13.9 and 10.4 pins per um, 24.3 in all. The inner
-edge needs 19.4 pins per um over its 139 um. Its pins fill about 111 um and
+edge needs 19.5 pins per um over its 139 um. Its pins fill about 111 um and
 leave 28 um for the clock and reset pins and the crossings of the M5 straps.
 The outer edge needs 9.5 pins per um and fills about 55 um.
 
@@ -546,13 +562,13 @@ at the middle of the spine.
 
 The spine runs east to west between the rows. The 326 spine flip-flops of lane
 t sit beside tile t, and each lane runs the length of the spine to reach the
-other tiles. About 2,700 wires therefore cross every section of the spine, the
+other tiles. About 2,770 wires therefore cross every section of the spine, the
 2,608 lane wires with the request, grant and credit wires of the allocator. The
 far lanes, up to about 550 um long, use M4 and M6, and M2 carries the short
 ones.
 
 M4 at 48 nm pitch and M6 at 64 nm pitch give 36.5 horizontal tracks per um of
-spine height, so the wires alone would fill 74 um. A third to two fifths of
+spine height, so the wires alone would fill 76 um. A third to two fifths of
 those tracks go to the power straps, the local wiring of the spine flip-flops
 and repeaters, and the connections down to the tiles' pins. The spine is
 therefore 110 to 130 um high. Its height is set from the top's first global
@@ -683,6 +699,22 @@ The table lists the long paths and the budgets that close them.
 | Grant fan-out                  | 330 mux selects per    | 508.3 ps in the tile     |
 |                                | slice                  |                          |
 +--------------------------------+------------------------+--------------------------+
+
+The allocation path is the one that set the form of req_slice. With the slice
+sent in five bits, the top decoded it after the spine wire. At sign-off the
+path missed by 92.1 ps in run 09, and by 41.9 ps in run 14 with two stages of
+useful skew on the allocator's flip-flops (run 12) and SLVT cells on the path.
+Run 12's breakdown of the path at global route gave the tile's clock to
+req_slice 395.5 ps, the spine wire 219.1 ps, the slice decode and request
+qualification 139.8 ps (a buffer for a fan-out of 10, NOR2 and AND5), the
+least-recently-granted pick 140.8 ps and the grant OR 178.9 ps, with 55.5 ps
+of useful skew on the capture clock. Both ends of the path were already
+tuned: the tile's clock-to-output at req_slice was 444.5 ps at SS in run 14,
+and the skew could not grow without taking room from the grant selects, which
+leave the same flip-flops. The decode was the one stage that could move, and
+the tile now sends the slice one-hot from B (section 3.5). The allocator's
+request qualification is then one AND of req_valid, the squash and the
+slice's bit.
 
 8.5 Tile input transitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

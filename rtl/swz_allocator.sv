@@ -12,7 +12,7 @@ module swz_allocator
 
   // Broadcast registers of the tiles
   input  logic [NUM_TILES-1:0]                req_valid,
-  input  logic [NUM_TILES-1:0][SLICE_W-1:0]   req_slice,
+  input  logic [NUM_TILES-1:0][NUM_SLICES-1:0] req_slice,
 
   // Grants
   output logic [NUM_TILES-1:0]                gnt_ok,
@@ -83,9 +83,9 @@ module swz_allocator
       end
     end
 
-    // One-hot slice decode
+    // The tiles send the slice one-hot
     for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile
-      assign candidate[s][t] = active[t] & (req_slice[t] == SLICE_W'(s));
+      assign candidate[s][t] = active[t] & req_slice[t][s];
       assign eligible[s][t]  = candidate[s][t] & (!reserved[s] | reserved_tile[s][t]);
     end
 

@@ -21,7 +21,7 @@ module swz_launch
 
   // Presented request (B)
   output logic                            present_valid,
-  output logic [SLICE_W-1:0]              present_slice,
+  output logic [NUM_SLICES-1:0]           present_slice,
   output logic [LANE_W-1:0]               present_lane,
 
   // Previous request (P)
@@ -31,13 +31,14 @@ module swz_launch
 );
 
   logic                  previous_valid;
-  logic [SLICE_W-1:0]    previous_slice;
+  logic [NUM_SLICES-1:0] previous_slice;
   logic                  skid_valid;
   logic [SLICE_W-1:0]    skid_slice;
   logic [LANE_W-1:0]     skid_lane;
   logic [SLICE_W-1:0]    stage_slice;
   logic                  swap;
   logic [SLICE_W-1:0]    queued_slice;
+  logic [NUM_SLICES-1:0] queued_select;
   logic [LANE_W-1:0]     queued_lane;
   logic                  present_clk;
   logic                  previous_clk;
@@ -73,6 +74,17 @@ module swz_launch
   assign queued_slice = skid_valid ? skid_slice : stage_slice;
   assign queued_lane  = skid_valid ? skid_lane  : stage_lane;
 
+  // One-hot slice
+  // The broadcast register holds the physical slice one-hot, so that the
+  // allocator takes a slice's request bit straight from the spine and the
+  // decode stays inside the tile's cycle. The remap table holds values
+  // 0 to 23 only, so a valid request has exactly one bit set.
+  always_comb begin
+    for (int i = 0; i < NUM_SLICES; i++) begin
+      queued_select[i] = queued_slice == SLICE_W'(i);
+    end
+  end
+
   // Valid bits
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -95,7 +107,7 @@ module swz_launch
   );
 
   always_ff @(posedge present_clk) begin
-    present_slice <= swap ? previous_slice : queued_slice;
+    present_slice <= swap ? previous_slice : queued_select;
     present_lane  <= swap ? previous_lane  : queued_lane;
   end
 

@@ -62,7 +62,7 @@ module swz_tile
 
   // Spine, outgoing lane
   output logic                        req_valid,
-  output logic [SLICE_W-1:0]          req_slice,
+  output logic [NUM_SLICES-1:0]       req_slice,
   output logic [DATA_W-1:0]           bc_out_data,
   output logic [BE_W-1:0]             bc_out_be,
   output logic [SADDR_W-1:0]          bc_out_addr,

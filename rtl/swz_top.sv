@@ -628,7 +628,7 @@ module swz_top
   // ==========================================================================
 
   logic [NUM_TILES-1:0]                       req_valid;
-  logic [NUM_TILES-1:0][SLICE_W-1:0]          req_slice;
+  logic [NUM_TILES-1:0][NUM_SLICES-1:0]       req_slice;
   logic [NUM_TILES-1:0][DATA_W-1:0]           bc_out_data;
   logic [NUM_TILES-1:0][BE_W-1:0]             bc_out_be;
   logic [NUM_TILES-1:0][SADDR_W-1:0]          bc_out_addr;

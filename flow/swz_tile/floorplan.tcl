@@ -56,32 +56,28 @@ set placed_area [expr {$synth_area + $scan_area + $port_buffer_area + $tree_repa
 # Outline
 # ----------------------------------------------------------------------------
 
-# 1:3 with the long edges horizontal. Four rows above and below the core
-# leave room for the pin escapes of both long edges. Width is a multiple of
-# 0.432 um, the common pitch of M3, M5 and the site, so the tile's pins stay
-# on the top's tracks wherever it is placed on that grid.
+# The outline was frozen with the RTL at 155.520 x 51.840 um, the 1:3
+# outline of 54% utilization, and the top's floorplan and limits are built
+# on it. Later RTL changes are budgeted against it, not resized. Four rows
+# above and below the core leave room for the pin escapes of both long
+# edges. Width is a multiple of 0.432 um, the common pitch of M3, M5 and the
+# site, so the tile's pins stay on the top's tracks wherever it is placed on
+# that grid.
+set die_width    155.520
+set die_height   51.840
 set row_height   0.27
 set site_width   0.054
 set margin_y     [expr {4 * $row_height}]
 set margin_x     [expr {10 * $site_width}]
-set width_grid   0.432
 set tap_distance 25.0
 set tap_area     [master_area TAPCELL_ASAP7_75t_L]
 
-set tap_estimate 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set core_target [expr {($placed_area + $tap_estimate) / $target_utilization}]
-  set b [expr {6 * $margin_y + 2 * $margin_x}]
-  set c [expr {4 * $margin_x * $margin_y - $core_target}]
-  set die_height [expr {($b + sqrt($b * $b - 12 * $c)) / 6}]
-  set core_rows  [expr {2 * int(ceil(($die_height - 2 * $margin_y) / (2 * $row_height)))}]
-  set die_height [expr {$core_rows * $row_height + 2 * $margin_y}]
-  set die_width  [expr {$width_grid * ceil(3 * $die_height / $width_grid)}]
-  set core_width [expr {$die_width - 2 * $margin_x}]
-  set tap_estimate [expr {$core_rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
-}
-set core_height [expr {$core_rows * $row_height}]
-set core_area   [expr {$core_width * $core_height}]
+set core_rows    [expr {int(round(($die_height - 2 * $margin_y) / $row_height))}]
+set core_width   [expr {$die_width - 2 * $margin_x}]
+set core_height  [expr {$core_rows * $row_height}]
+set core_area    [expr {$core_width * $core_height}]
+set tap_estimate [expr {$core_rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
+set core_target  [expr {($placed_area + $tap_estimate) / $target_utilization}]
 
 set growth [expr {($placed_area - $synth_area) / $synth_area}]
 puts "\nTile area budget"
@@ -93,13 +89,21 @@ puts [format "  %-34s %10.1f um2" "port buffers"                $port_buffer_are
 puts [format "  %-34s %10.1f um2" "tree and repair allowance"   $tree_repair_area]
 puts [format "  %-34s %10.1f um2" "taps, estimate"              $tap_estimate]
 puts [format "  %-34s %10.1f %%"  "growth over synthesis"       [expr {100 * $growth}]]
-puts [format "  %-34s %10.1f um2" "core at 54%"                 $core_target]
+puts [format "  %-34s %10.1f um2" "core needed at 54%"          $core_target]
+puts [format "  %-34s %10.1f um2" "core of the frozen outline"  $core_area]
 puts [format "  %-34s %5.3f x %7.3f um" "die (height x width)"  $die_height $die_width]
 puts [format "  %-34s %5.3f x %7.3f um" "core (height x width)" $core_height $core_width]
 puts [format "  %-34s %10d"       "rows"                        $core_rows]
 puts [format "  %-34s %10.2f"     "aspect (width / height)"     [expr {$die_width / $die_height}]]
 puts [format "  %-34s %10.1f %%"  "expected final utilization"  [expr {100 * ($placed_area + $tap_estimate) / $core_area}]]
 puts [format "  %-34s %10.1f %%"  "utilization after scan"      [expr {100 * ($synth_area + $scan_area) / $core_area}]]
+
+# The final tile must stay within 55%, the upper edge of the band that the
+# target check holds it to.
+set expected_utilization [expr {100 * ($placed_area + $tap_estimate) / $core_area}]
+if {$expected_utilization > 55.0} {
+  error [format "the logic needs %.1f%% of the frozen outline's core, more than 55%%" $expected_utilization]
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -35,8 +35,11 @@ made it.
 
 **RTL freeze** is declared at commit 11688f0. A later change needs a reason
 from a report, a review or a failing test. Runs 12 to 14 give one, for the
-allocator (see below), and the change has not been made. The outlines at
-freeze are:
+allocator (see below). The change, the one-hot request slice in the tile's
+broadcast register, is made after freeze with its own review (findings T1
+and T2) and is being built as run 16; the figures below are of the RTL of
+commit 11688f0 until run 16's record says otherwise. The outlines at
+freeze, which the change keeps, are:
 
 | Level | Die (width x height) | Die area | Core (width x height) | Core area | Utilization |
 |---|---|---|---|---|---|
@@ -132,9 +135,10 @@ Open:
   06), repair_timing on the routed top (run 09), useful skew on the
   allocator's flops (run 12) and SLVT on every cell of the path (run 14).
   The path is held from both ends (the tile's clock-to-output at req_slice
-  is 444.5 ps at SS). Decoding the slice in the tile's broadcast register
-  would take a stage off the path. It changes the RTL and the tile's
-  interface and needs the review of the plan, and has not been made.
+  is 444.5 ps at SS). The slice is now decoded in the tile's broadcast
+  register (one-hot req_slice, specification sections 3.5 and 8.4), which
+  takes the decode stage off the path; no routed top has been built with
+  it yet.
 - Flat timing fails the same paths (-39.7 ps, TNS -1,004.1 ps). In 14a
   it also failed ing4_valid and ing5_valid into tiles 4 and 5 by 2.7 and
   1.2 ps, where flat timing hangs the input delay on a register clocked
