@@ -69,20 +69,34 @@ detailed_placement
 # the grant flops (section 8.4), while the grants leave those flops with room
 # to the tiles. Every allocator flop is clocked two buffers after the tree's
 # leaf, so paths between allocator flops keep their timing and the requests
-# gain that delay.
+# gain that delay. A leaf net's allocator flops can lie far apart along the
+# spine: one chain for three flops 67 um apart gave 60.9 ps of clock slew
+# at TT (limit 60 ps, run 15). Each chain therefore serves the flops of one
+# leaf net within a 20 um square, from the middle of their pins.
 set skew_master [$db findMaster BUFx4_ASAP7_75t_L]
 set skew_stages 2
+set skew_square [expr {20 * [$block getDbUnitsPerMicron]}]
 set skew_groups [dict create]
 foreach inst [$block getInsts] {
   if {![string match u_allocator.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  dict lappend skew_groups [[$clock_pin getNet] getName] $clock_pin
+  set box [$clock_pin getBBox]
+  set square [list [expr {[$box xMin] / $skew_square}] [expr {[$box yMin] / $skew_square}]]
+  dict lappend skew_groups [list [[$clock_pin getNet] getName] {*}$square] $clock_pin
 }
 set skew_buffers 0
-dict for {leaf pins} $skew_groups {
-  set source [$block findNet $leaf]
-  set box [[lindex $pins 0] getBBox]
+dict for {group pins} $skew_groups {
+  set source [$block findNet [lindex $group 0]]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [$pin getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
   for {set stage 0} {$stage < $skew_stages} {incr stage} {
     set buffer [odb::dbInst_create $block $skew_master allocator_skew_buffer_$skew_buffers]
     set net    [odb::dbNet_create $block allocator_skew_$skew_buffers]
@@ -93,13 +107,13 @@ dict for {leaf pins} $skew_groups {
     }
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
-    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set source $net
     incr skew_buffers
   }
 }
-puts "allocator skew: $skew_buffers buffers on [dict size $skew_groups] leaf nets"
+puts "allocator skew: $skew_buffers buffers on [dict size $skew_groups] groups of leaf-net flops"
 detailed_placement
 
 # ----------------------------------------------------------------------------
