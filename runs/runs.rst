@@ -143,6 +143,21 @@ Each run has a record of its own in this folder.
 |     |       |         | empty build,    |          |             |          |          |           |               |
 |     |       |         | 25% slew margin |          |             |          |          |           |               |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 16  | tile  | 96adf49 | detailed route, | -11.5    | -98.8       | +1.1     | 0        | 0 router  | 53.9%         |
+|     |       |         | one-hot slice   |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 16  | tile  | 96adf49 | final           | +2.7     | 0.0         | +6.0     | 0        | not run   | 53.9%, 25,843 |
+|     |       |         |                 |          |             |          |          |           | cells         |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 16  | tile  | 384d66b | sign-off,       | +2.8     | 0.0         | +6.0     | not run  | 0 judged  | 53.9% of      |
+|     |       |         | SIGNOFF PASS    |          |             |          |          |           | 155.5 x 51.8  |
+|     |       |         |                 |          |             |          |          |           | um            |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 16  | top   | 384d66b | global route,   | -31.5    | -151.5      | -9.9     | 0        | not run   | 74,605 cells  |
+|     |       |         | one-hot slice,  |          |             |          |          |           |               |
+|     |       |         | skew chains     |          |             |          |          |           |               |
+|     |       |         | per square      |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 
 Run 03 is the mutant analysis of the function checks and has no layout. Run
 10 is the schedule of `make signoff` from recorded stage times and built

@@ -60,7 +60,8 @@ repair_hold_with_scan_paths 6
 # repair_timing stops within its margin on a few tile inputs (RSZ-0064,
 # ing_valid into tiles 2 and 7 in the first ECO). Each such pin gets a delay
 # cell of its own in front of it, until no tile pin is within 3 ps.
-set delay_cell  [get_lib_cells */HB1xp67_ASAP7_75t_L]
+# Both corners' libraries hold the cell, and insert_buffer takes one.
+set delay_cell  [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
 set delay_cells 0
 unset_case_analysis [get_ports scan_en]
 for {set round 0} {$round < 4} {incr round} {

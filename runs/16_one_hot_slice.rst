@@ -1,0 +1,188 @@
+.. ============================================================================
+.. 16_one_hot_slice.rst    One-hot request slice, tile and top rebuilt
+.. ============================================================================
+
+=====================================================================
+Run 16: one-hot request slice, the tile signed off, the top rebuilt
+=====================================================================
+
+Run 16 built the design with the one-hot request slice (commit 96adf49)
+and the clock tree stage's new useful-skew chains (commit 384d66b). `make
+signoff` ran on commit 384d66b from 19:24 UTC in a build folder that held
+the new tile through its views (built by `make views-tile` on 96adf49,
+whose tile files are those of 384d66b) and no top. The tile's sign-off and
+own checks ran to their end. The top was built through global route and
+detailed route; the run was stopped before the routed ECO, whose 1 h 44
+min (run 13) did not fit in the working session with the sign-off after
+it.
+
+1 The change and its reason
+===========================
+
+The allocation path from a tile's broadcast register B to the allocator's
+grant flip-flops missed setup at SS by 92.1 ps at the sign-off of run 09
+and by 41.9 ps at that of run 14, after four attempts (repair at global
+route, repair on the routed top, useful skew, SLVT cells). Run 12's
+breakdown (its section 4.2) gave 139.8 ps to the slice decode and request
+qualification behind the spine wire. The tile now holds the physical slice
+one-hot in B and P, and req_slice is 24 bits wide. The remap lookup and
+the skid entry stay at five bits, and a decoder after the skid select
+feeds B's swap select. The allocator's request bit for slice s of tile t
+is req_valid, not squashed, and bit s of req_slice. The specification's
+sections 3.5, 7.1, 7.2 and 8.4, the interface's section 4.5 and port
+table, and the integration notes' pin table carry the change.
+
+A review of the change by a reviewer given the requirements, the plan and
+the specification worked the launch sequence, resets, remap contents,
+scan, pins, port budgets and benches, and found two faults (T1, T2 in the
+design review). T1: the tile's floorplan sized the outline from the
+synthesized area, and the 38 flip-flops and 19 ports took it to 157.248 x
+52.380 um, past the outline frozen with the RTL. The first floorplan of
+this run showed exactly that, and the floorplan now holds the frozen
+155.520 x 51.840 um and stops if the expected final utilization passes
+55%. T2: two derived figures of the specification (pins per um, spine
+wires) were stale and were derived again.
+
+Both unit benches gained checks and were seen to fail on a broken copy of
+the RTL:
+
+.. code-block:: text
+
+   tile smoke bench, decoder forced to also set bit 23:
+   ERROR core 6590 ring 586: req_slice 800080 is not one-hot with req_valid high
+
+   allocator bench, request bit not gated by req_valid (random req_slice
+   without a request):
+   ERROR cycle 13: slice 0 granted to tile 0, which did not ask for it
+
+`signoff run --only lock,design,bench,mutants,coverage` passed at both
+levels on the new RTL, in about 9 minutes beside the tile's build.
+
+2 Tile
+======
+
+.. code-block:: text
+
+   stage                  setup SS (ps)   TNS (ps)   hold FF (ps)   util.
+   global route, repaired      -0.1          -0.1        +6.0        53.9%
+   detailed route             -11.5         -98.8        +1.1        53.9%
+   ECO                         +2.1           0.0        +6.0        53.9%
+   final                       +2.7           0.0        +6.0        53.9%
+
+   run 15 (old RTL): ECO +2.1 ps, hold +4.3 ps, 53.3%, 25,504 cells
+
+The new tile has 25,843 cells (6.4% SLVT). Its die is the frozen 155.520
+x 51.840 um with 2,710 pins on the inner edge; the pin script found 3,628
+sites on every second M3 and M5 track. The view arcs at SS for an ideal
+clock edge and the smallest load: clock to req_valid 385.5 ps (run 15:
+407.9 ps), to req_slice[3] 373.3 ps (354.3 ps).
+
+`signoff run signoff/swz_tile.toml -j 6` in `make signoff`:
+
+.. code-block:: text
+
+   SIGNOFF PASS swz_tile: 28 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults
+   setup_slack_ns=0.002763 hold_slack_ns=0.006027 power_mw=3.7469
+   die_area_um2=8062.2 cell_area_um2=4107.3       898 s at -j 6
+
+The tile's own checks in the same run all passed: reset simulation, scan
+shift through its 8 chains (7 of 801 flops on clk, 1 of 52 on ring_clk),
+SLVT share 6.4%, utilization 53.9% (band 53 to 55%) and the final target
+check.
+
+3 Useful-skew chains and the clock slew at TT
+=============================================
+
+Run 15 traced its clock slew miss (60.879 ps at TT against 60 ps) to a
+useful-skew BUFx4 in front of u_allocator.gnt_sel_src[27]. The clock tree
+stage built one two-buffer chain for all allocator flops on a tree leaf
+net and placed it at the first flop. Read on run 15's placement (commit
+de8c01d rebuilt to the clock tree, with placement-estimated wires at TT),
+that chain drove three flops spread over 67.3 um, with the farthest 72.7
+um from the buffer. The stage now builds one chain for the allocator flops
+of a leaf net within each 20 um square, placed at the middle of their
+pins:
+
+.. code-block:: text
+
+                                   chains   worst sink span   worst TT slew
+   one chain per leaf net            148       67.3 um          55.6 ps
+   one per leaf net and square       230       17.5 um          23.2 ps
+
+   setup at SS after the tree, same placement: -17.0 ps before, -19.2 ps after
+
+The estimate is not sign-off's figure, which needs the routed top; the
+TT slew is not checked until the top's sign-off runs on a routed database
+with these chains.
+
+4 Top
+=====
+
+Global route, with the tile of section 2:
+
+.. code-block:: text
+
+                                      run 16          run 15
+   setup at SS, before repair        -107.2 ps       -136.8 ps
+   setup at SS, after repair          -31.5 ps        -54.6 ps
+   TNS after repair                  -151.5 ps       -279.2 ps
+   endpoints under zero                  11               8
+   hold at FF                          -9.9 ps         +2.6 ps
+   cells                              74,605          76,250
+   slew buffers inserted               2,180           2,160
+   overflow                               0               0
+
+The allocation path no longer leads. Its worst endpoint is gnt_ok[6] at
+-7.0 ps, and the path starts at tile 3's req_valid, which fans out to the
+24 slices' request bits, rather than at req_slice. The worst endpoints
+after repair:
+
+.. code-block:: text
+
+   g_tile[0].u_tile/bc_in_be[215]       -31.5   lane from the spine
+   g_tile[4].u_tile/bc_in_be[215]       -28.8
+   g_tile[3].u_tile/gnt_sel_src[3]      -22.5   grant select
+   g_tile[3].u_tile/gnt_sel_src[6]      -21.4
+   g_tile[3].u_tile/gnt_sel_src[8]      -16.0
+   g_tile[3].u_tile/gnt_sel_src[7]      -13.1
+   g_tile[0].u_tile/gnt_sel_src[0]       -9.6
+   u_allocator.gnt_ok[6]/D               -7.0   allocation path
+
+The grant selects leave the allocator's flops two skew buffers late, so
+the useful skew that the allocation path no longer needs in full now
+costs them. Hold at FF fails on ing_valid into all eight tiles, by 6.5 to
+9.9 ps, where repair stopped within its margin (RSZ-0064). The new tile's
+view asks for 99.2 ps of hold at ing_valid against 94.9 ps before. The
+routed ECO puts a delay cell in front of each tile pin within 3 ps of its
+hold (run 13), so these pins are left to it.
+
+The top's detailed route started at 20:06 UTC at twelve threads and was
+running when this part of the record was written.
+
+5 Stage times
+=============
+
+Wall time and peak memory from each stage's log, with CI on this commit
+and the tile's sign-off beside the top's stages.
+
+.. code-block:: text
+
+   stage                       threads   wall time    peak
+   tile detailed route            8      1,517.6 s    12.0 GB
+   tile ECO                       8         75.6 s     1.7 GB
+   tile final                     8         75.8 s     2.0 GB
+   tile views (each)              4      64 to 90 s    1.0 GB
+   tile sign-off                 -j 6      898.0 s     6.4 GB
+   top floorplan to pins         12         about 1 min
+   top placement                 12        281.2 s     4.0 GB
+   top scan stitch               12         29.5 s     1.4 GB
+   top clock tree                12        160.3 s     1.6 GB
+   top global route              12      1,508.8 s     3.5 GB
+
+6 Not run
+=========
+
+The top's routed ECO, threshold-voltage ECO, final stage, views and
+sign-off, flat timing, the top's own checks and the IR maps did not run
+on the new RTL. No figure of the top in this record is a sign-off figure.
