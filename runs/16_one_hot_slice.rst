@@ -10,11 +10,12 @@ Run 16 built the design with the one-hot request slice (commit 96adf49)
 and the clock tree stage's new useful-skew chains (commit 384d66b). `make
 signoff` ran on commit 384d66b from 19:24 UTC in a build folder that held
 the new tile through its views (built by `make views-tile` on 96adf49,
-whose tile files are those of 384d66b) and no top. The tile's sign-off and
-own checks ran to their end. The top was built through global route and
-detailed route; the run was stopped before the routed ECO, whose 1 h 44
-min (run 13) did not fit in the working session with the sign-off after
-it.
+whose tile files are those of 384d66b) and no top. Its routed ECO stopped
+on a fault of the ECO script (section 4), and `make signoff` ran again on
+commit e5088b9 from 20:43 UTC, from the routed ECO on. The tile's sign-off
+and own checks ran to their end in both. The top's stages ran to the final
+database; what its sign-off gave by the time this record was written is in
+section 5.
 
 1 The change and its reason
 ===========================
@@ -157,8 +158,57 @@ view asks for 99.2 ps of hold at ing_valid against 94.9 ps before. The
 routed ECO puts a delay cell in front of each tile pin within 3 ps of its
 hold (run 13), so these pins are left to it.
 
-The top's detailed route started at 20:06 UTC at twelve threads and was
-running when this part of the record was written.
+Detailed route and the routed ECO:
+
+.. code-block:: text
+
+   stage                          setup SS (ps)  TNS (ps)   hold FF (ps)
+   detailed route (own report)        -65.2      -9,506.2      -31.8
+   routed ECO, its first timing       -65.2      -9,522.2       -4.0
+   routed ECO, after reroute          -34.5        -479.6       +4.1
+   threshold-voltage ECO              -16.7         -67.7       +0.5
+
+   run 14 (old RTL), same stage       -41.9        -219.9       +5.4
+
+The detailed route's own report hangs the port budgets on the tree as
+placed, not on the routed tree's mean arrival, which the ECO and sign-off
+use; its hold figure therefore reads 28 ps worse than the ECO's first
+timing on the same wires. The router ended with no violation in both
+stages.
+
+The first routed ECO stopped after its repair with STA-0116
+(-buffer_cell must be a single lib cell): with both corners loaded,
+`get_lib_cells */HB1xp67_ASAP7_75t_L` returns two cells. No earlier ECO
+had needed a delay cell at a tile pin, so the line had never run. Commit
+e5088b9 passes the first. The second ECO buffered 137 nets for slew,
+resized 527 cells, added 22 hold buffers and 2 delay cells (ing_valid of
+tiles 3 and 7), legalized 674 cells and removed 1,170 wires. Its router
+took 31 min 38 s in five passes (16,235, 492, 300, 4 and 0 violations),
+against 1 h 21 min in run 13.
+
+The worst endpoints after the threshold-voltage ECO:
+
+.. code-block:: text
+
+   u_allocator.gnt_ok[6]/D               -16.7   allocation path
+   g_tile[3].u_tile/gnt_sel_src[3]       -12.1   grant select
+   g_tile[0].u_tile/gnt_sel_src[4]        -7.8
+   g_tile[0].u_tile/gnt_sel_src[5]        -6.3
+   g_tile[3].u_tile/ing_valid             -6.0   behind its delay cell
+   u_allocator.gnt_ok[7]/D                -5.6
+   g_tile[3].u_tile/gnt_sel_src[6]        -4.8
+   g_tile[7].u_tile/ing_valid             -4.3   behind its delay cell
+
+The delay cells that mended hold at ing_valid of tiles 3 and 7 drive the
+tile pins themselves. Their edge there is 59.5 ps against the tile's
+bound of 50 ps, and the threshold-voltage ECO could not bring it down
+(`vt_eco: 2 tile inputs over their transition bound`). Sign-off's
+electrical check will fail on these two pins. The ECO script now puts
+such a delay cell in front of the buffer that drives the pin where that
+buffer drives the pin alone (the input buffer of ing_valid in both
+cases), so that the buffer keeps the pin's edge. This change was checked
+only for which pin it picks on the routed ECO's database; no ECO has run
+with it.
 
 5 Stage times
 =============
@@ -179,6 +229,16 @@ and the tile's sign-off beside the top's stages.
    top scan stitch               12         29.5 s     1.4 GB
    top clock tree                12        160.3 s     1.6 GB
    top global route              12      1,508.8 s     3.5 GB
+   top detailed route            12      2,463.4 s    30.6 GB
+   top routed ECO, stopped       12        125.1 s     3.3 GB
+   top routed ECO                12      2,541.7 s    33.5 GB
+   top threshold-voltage ECO     12         78.3 s     2.1 GB
+
+The top's detailed route took 41 min against 1 h 56 min in run 12, and
+the routed ECO 42 min against 1 h 44 min in run 13; both ran beside CI or
+the tile's sign-off only. CI on commit 384d66b (a clean clone, `.ci/run`
+with an empty home) passed, 12 of 12, in 736 s beside the top's detailed
+route.
 
 6 Not run
 =========

@@ -59,7 +59,23 @@ repair_hold_with_scan_paths 6
 # Hold left at tile pins
 # repair_timing stops within its margin on a few tile inputs (RSZ-0064,
 # ing_valid into tiles 2 and 7 in the first ECO). Each such pin gets a delay
-# cell of its own in front of it, until no tile pin is within 3 ps.
+# cell of its own, until no tile pin is within 3 ps. Where the pin's driver
+# is a buffer that drives it alone, the delay cell goes in front of that
+# buffer, which keeps the pin's edge: an HB1xp67 on ing_valid itself gave
+# 59.5 ps of transition against the tile's 50 ps bound (run 16).
+proc delay_cell_load {pin} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [llength [get_pins -of_objects $net]] != 2} {
+    return $pin
+  }
+  set inst [get_cells -of_objects $driver]
+  if {![get_property [get_lib_cells -of_objects $inst] is_buffer]} {
+    return $pin
+  }
+  return [get_pins -of_objects $inst -filter "direction == input"]
+}
+
 # Both corners' libraries hold the cell, and insert_buffer takes one.
 set delay_cell  [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
 set delay_cells 0
@@ -74,7 +90,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {![llength $pins]} break
   foreach pin $pins {
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+    insert_buffer -buffer_cell $delay_cell -load_pins [delay_cell_load $pin] \
       -buffer_name tile_hold_$delay_cells -net_name tile_hold_net_$delay_cells
     incr delay_cells
   }

@@ -17,36 +17,33 @@ outer edge at the top (run 11).
 
 ## Status
 
-The figures come from run 14 (`runs/14_top_vt_eco_signoff.rst`) unless a
-row names another run. Run 14 took run 13's routed ECO database of the top
-(stages to global route on commit 5e96622, detailed route on 70fb19e,
-routed ECO on 12d0e81) through the threshold-voltage ECO and final stages,
-first on commit 6ff4b6d (14a) and then on e9c8ddf (14b, the final top),
-with the tile of run 11 (commit 20da092) and its views rewritten on
-6ff4b6d. Both levels had one whole sign-off run each, the top's on 14a.
-Run 15 (`runs/15_top_signoff_empty_builds.rst`) ran the whole sign-off
-of 14b and rebuilt the design from an empty build on commit de8c01d,
-whose files other than the README, the run records and signoff/pending
-are those of the head. The head's global route script keeps a 25% slew margin that no
-layout has been built with (run 13, section 2), so `make final-top` on
-this machine would rebuild the top from its scan stitch. The RTL is that of
-commit 11688f0. Each figure names the run in `runs/` or the check that
-made it.
+The RTL is that of commit 96adf49, which holds the request slice one-hot
+in the tile's broadcast register (see below). Run 16
+(`runs/16_one_hot_slice.rst`) built it with `make signoff` on commits
+384d66b and e5088b9: the tile through sign-off, and the top through its
+routed ECO, threshold-voltage ECO and final stage. Top figures of
+sign-off, flat timing, IR and hand-off still come from runs 14 and 15, on
+the RTL of commit 11688f0, where run 16 has none; each figure names the
+run in `runs/` or the check that made it.
 
 **RTL freeze** is declared at commit 11688f0. A later change needs a reason
 from a report, a review or a failing test. Runs 12 to 14 give one, for the
 allocator (see below). The change, the one-hot request slice in the tile's
-broadcast register, is made after freeze with its own review (findings T1
-and T2) and is being built as run 16; the figures below are of the RTL of
-commit 11688f0 until run 16's record says otherwise. The outlines at
+broadcast register, was made after freeze with its own review (findings
+T1 and T2 of the design review) and built in run 16. The outlines at
 freeze, which the change keeps, are:
 
 | Level | Die (width x height) | Die area | Core (width x height) | Core area | Utilization |
 |---|---|---|---|---|---|
-| swz_tile | 155.520 x 51.840 um | 8,062.2 um2 | 154.440 x 49.680 um | 7,672.6 um2 | 53.3% (final, run 11) |
+| swz_tile | 155.520 x 51.840 um | 8,062.2 um2 | 154.440 x 49.680 um | 7,672.6 um2 | 53.9% (final, run 16) |
 | swz_top | 640.224 x 239.760 um | 153,500.1 um2 | 639.144 x 237.600 um | 151,860.6 um2 | 49.6% final (run 14) |
 
-The tile is **signed off**: `signoff run signoff/swz_tile.toml` gave SIGNOFF
+The tile is **signed off** on the current RTL: in run 16, `make signoff`
+gave SIGNOFF PASS for the tile with the one-hot request slice, 28 checks,
+setup +2.8 ps and hold +6.0 ps, in 15 min at -j 6, with every own check
+of the tile passing (reset simulation, scan shift through its 8 chains,
+SLVT share 6.4%, utilization 53.9%, final targets). On the RTL of commit
+11688f0, `signoff run signoff/swz_tile.toml` gave SIGNOFF
 PASS with all 28 checks that apply, in modes func and shift, with the
 tile's inputs timed at the transition bounds of the specification and its
 views carrying their input derates (run 14; first signed off in run 11).
@@ -54,7 +51,12 @@ views carrying their input derates (run 14; first signed off in run 11).
 exactly as in run 11 and signed it off again (SIGNOFF PASS, 28 checks,
 15 min at -j 6), with every own check of the tile passing (run 15).
 
-The design as a whole is **not signed off**. One whole `signoff run signoff/swz_top.toml` on the final top of run 14
+The design as a whole is **not signed off**. On the current RTL the top
+reached, after its threshold-voltage ECO, -16.7 ps of setup at SS (TNS
+-67.7 ps) and +0.5 ps of hold at FF by the stage's own timing on its
+extraction, against -41.9 ps and -219.9 ps on the old RTL (run 16,
+section 4); two ing_valid pins of the tiles carry 59.5 ps of transition
+behind hold delay cells against their 50 ps bound. On the old RTL, one whole `signoff run signoff/swz_top.toml` on the final top of run 14
 (its first threshold-voltage ECO, 14a) ended SIGNOFF FAIL after 3 h 16
 min, with 25 checks passed: DRC (the deck on 312 of the die's 1,560
 windows), LVS, routing's own items (no router-checker marker left, no
@@ -95,6 +97,21 @@ ECO, fill, GDS and hand-off views (run 14). Coverage runs in CI.
 
 Done in this round:
 
+- The one-hot request slice (run 16): the tile's B and P hold the physical
+  slice in 24 bits and the allocator takes each slice's request bit from
+  the spine. Both unit benches check it and were seen to fail on broken
+  copies; its review found the tile outgrowing its frozen outline (T1),
+  and the tile's floorplan now holds that outline. The tile was rebuilt
+  and signed off; the top's worst setup at SS after its ECOs went from
+  -41.9 to -16.7 ps by the stages' own timing.
+- Useful-skew chains at the top's clock tree, one per leaf net and 20 um
+  square at the middle of their flops, in place of one per leaf net at its
+  first flop, which had driven flops 67 um apart (run 15's clock slew miss
+  at TT): worst estimated TT slew 23.2 ps, was 55.6 ps (run 16, section 3).
+- The routed ECO's delay cells at tile pins ran for the first time and
+  needed a fix (one lib cell for insert_buffer). The top's detailed route
+  took 41 min and its routed ECO 42 min (run 16), against 1 h 56 min and
+  1 h 44 min before.
 - A threshold-voltage ECO stage on the routed top (flow/swz_top/vt_eco.tcl,
   run 14). It swaps cells only between LVT, RVT and SLVT, which share
   outline and pins, so no wire moves and no router runs (under 4 min). It
@@ -126,41 +143,41 @@ Done in this round:
 
 Open:
 
-- Top setup in mode func at SS: the allocator's one-cycle path from tile
-  3's request register through slice decode, least-recently-granted pick
-  and grant OR to gnt_ok[6] misses by 41.9 ps at sign-off and 39.7 ps
-  flat, and three grant selects into tiles 3 and 7 miss by up to 31.7 ps
-  by the views and 22.1 ps flat (run 14, 14b; 14a's SLVT launching flops
-  took them to -12.6 ps and broke the clock slew limit). Four attempts are recorded: repair at global route (run
-  06), repair_timing on the routed top (run 09), useful skew on the
-  allocator's flops (run 12) and SLVT on every cell of the path (run 14).
-  The path is held from both ends (the tile's clock-to-output at req_slice
-  is 444.5 ps at SS). The slice is now decoded in the tile's broadcast
-  register (one-hot req_slice, specification sections 3.5 and 8.4), which
-  takes the decode stage off the path; no routed top has been built with
-  it yet.
-- Flat timing fails the same paths (-39.7 ps, TNS -1,004.1 ps). In 14a
-  it also failed ing4_valid and ing5_valid into tiles 4 and 5 by 2.7 and
-  1.2 ps, where flat timing hangs the input delay on a register clocked
-  13.0 ps later than the top's own timing does (run 14, section 4).
-- Sign-off's whole run of the top failed (see above); on 14b only clocks,
-  slack and electrical were run again, not the whole run, and no whole
-  run of the top has yet ended without a failure outside signoff/pending.
-- `make signoff` has not run from an empty build to its end. From recorded
-  stage times its critical path is over seven hours: the tile's chain 1 h
-  18 min under load (run 11) or 37 min alone with its views (run 15), the
-  top's stages to global route about 40 min and its
-  detailed route 1 h 56 min (run 12), the routed ECO 1 h 44 min (run 13),
-  the threshold-voltage ECO 4 min and the final stage 25 min (run 14), and
-  the top's sign-off, 3 h 16 min whole at -j 12 (run 14).
-- The head's global route script (25% slew margin, run 13) has built the
-  top to global route twice from an empty build (run 15, -54.6 ps at SS
-  after repair on the first), but no routed top.
+- Top setup in mode func at SS: on the current RTL, -16.7 ps after the
+  threshold-voltage ECO on the allocation path to gnt_ok[6], which now
+  starts at tile 3's req_valid (it fans out to all 24 slices' request
+  bits), and up to -12.1 ps on grant selects into tiles 3 and 0 (run 16,
+  by the stage's own timing; not yet read by sign-off). On the old RTL
+  the allocation path missed by 41.9 ps at sign-off (run 14). Five
+  attempts are recorded: repair at global route (run 06), repair_timing
+  on the routed top (run 09), useful skew on the allocator's flops (run
+  12), SLVT on every cell of the path (run 14) and the one-hot request
+  slice (run 16). The grant selects leave the same flops two skew buffers
+  late, so the skew trades one path against the other.
+- Tile input transitions on the current RTL: ing_valid of tiles 3 and 7
+  at 59.5 ps against 50 ps, each behind a hold delay cell that the routed
+  ECO put on the pin itself (run 16, section 4). The ECO script now puts
+  such a cell in front of the pin's buffer; no ECO has run with it.
+- Flat timing fails the same paths on the old RTL (-39.7 ps, TNS
+  -1,004.1 ps, run 14); it has not run on the current RTL. In 14a it also
+  failed ing4_valid and ing5_valid into tiles 4 and 5 by 2.7 and 1.2 ps,
+  where flat timing hangs the input delay on a register clocked 13.0 ps
+  later than the top's own timing does (run 14, section 4).
+- Sign-off's whole run of the top failed on the old RTL (see above), and
+  no whole run of the top has yet ended without a failure outside
+  signoff/pending.
+- `make signoff` has not run from an empty build to its end. By run 16's
+  stage times its critical path is about 7 h 50 min: the tile's chain 37
+  min alone with its views (run 15), the top's stages to global route 37
+  min, its detailed route 41 min and routed ECO 42 min, the
+  threshold-voltage ECO 1 min and the final stage about 20 min (run 16),
+  and the top's sign-off, 3 h 16 min whole at -j 12 (run 14). The top's
+  sign-off is now the stage that keeps it over seven hours.
 - Clock slew at TT: 60.879 ps at u_allocator.gnt_sel_src[27]/CLK
-  against 60 ps, behind a useful-skew BUFx4 (run 15, section 2). The fix
-  (SLVT on such a buffer in the threshold-voltage ECO, or a stronger skew
-  buffer at the clock tree stage) is not written, because no routed top
-  was left to check it on.
+  against 60 ps on the old RTL, behind a useful-skew chain for flops 67 um
+  apart (run 15, section 2). The clock tree stage now builds shorter
+  chains (run 16, section 3); sign-off's clocks check has not read a top
+  built with them.
 - Release 1.0 has not been made.
 
 Known weaknesses of the bench: top mutant 110 survives the top's mutants
@@ -178,24 +195,24 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +1.9 ps at sign-off (runs 11, 14); top -41.9 ps at sign-off on the allocator, 11 endpoints, and -39.7 ps flat (run 14); -92.1 ps at sign-off and -96.7 ps flat in run 09 | runs 09, 11, 14 | met at the tile, open at the top |
-| Hold at SS and FF | 0 ps | tile +4.1 ps at sign-off (runs 11, 14); top passes sign-off's slack check in both modes, +5.4 ps at FF by sign-off and flat (run 14) | runs 11, 14 | met |
+| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +2.8 ps at sign-off on the current RTL (run 16), +1.9 ps on the old (runs 11, 14); top -16.7 ps after the threshold-voltage ECO on the current RTL by the stage's own timing, not yet by sign-off (run 16); on the old RTL -41.9 ps at sign-off on the allocator, 11 endpoints, and -39.7 ps flat (run 14); -92.1 ps at sign-off and -96.7 ps flat in run 09 | runs 09, 11, 14 | met at the tile, open at the top |
+| Hold at SS and FF | 0 ps | tile +6.0 ps at sign-off on the current RTL (run 16), +4.1 ps on the old (runs 11, 14); top +0.5 ps at FF after the threshold-voltage ECO on the current RTL by the stage's own timing (run 16); on the old RTL the top passes sign-off's slack check in both modes, +5.4 ps at FF by sign-off and flat (run 14) | runs 11, 14 | met |
 | Uncertainty and derates | 25 ps setup, 8 ps hold, 5% | in every SDC and stage; sign-off's sdc check passes at both levels | flow/constraints, run 14 | met |
 | Port budgets | ing 440, egr 400, crd 360 ps, ring 4 ns | both levels' budgets pass sign-off's sdc and constrained checks (run 14) | run 14 | met |
-| Tile input transitions | 100 ps lanes and scan_en, 50 ps others (section 8.5) | tile signed off at them; views hold them as max_transition (run 11); the top meets them at every tile pin, worst 99.8 ps, and sign-off's electrical check passes on its items (run 14) | runs 11, 14 | met |
+| Tile input transitions | 100 ps lanes and scan_en, 50 ps others (section 8.5) | tile signed off at them; views hold them as max_transition (run 11); on the current RTL two ing_valid pins read 59.5 ps behind hold delay cells (run 16); on the old RTL the top meets them at every tile pin, worst 99.8 ps, and sign-off's electrical check passes on its items (run 14) | runs 11, 14, 16 | open on the current RTL |
 | Throughput | one request per tile per cycle | 100% (bench_tile_rate_pct) | bench workload run | met |
 | Latency, uncontended | at most 9 cycles | 8 cycles (bench_latency_cycles) | bench workload run | met |
-| Tile utilization | 54% | 53.3% on the final tile | run 11 | met |
+| Tile utilization | 54% | 53.9% on the final tile at the frozen outline (run 16); 53.3% on the old RTL (run 11) | runs 11, 16 | met |
 | Channels between tiles | at most 10 um, no cells | 4.32 um with keep-outs, no cells, on the final top | runs 06, 09, channel check | met |
 | Tile layers | M1 to M6 | routed on M1 to M6, sign-off routing check passes | run 11 | met |
 | Top layers | M1 to M7, M8 and M9 power | routed on M2 to M7, grid M7 to M9; sign-off's routing check finds no marker, short, open or pin outside the die (run 14, its only fail a stale pending row) | runs 12, 14 | met |
-| SLVT share | at most 25% per level | tile 7.8%, top 6.0% on the final databases (run 14) | vt-share check, run 14 | met |
-| Scan | full scan, chains of at most 1,000 | tile 7 chains of 795/796 on clk, 1 of 52 on ring_clk; top 4 of 961 on clk, 1 of 77 on ring_clk; shift simulation passes all 8 tile and 69 top chains | scan-shift and target checks, run 14 | met |
+| SLVT share | at most 25% per level | tile 6.4% on the current RTL (run 16); tile 7.8%, top 6.0% on the old (run 14) | vt-share check, runs 14, 16 | met |
+| Scan | full scan, chains of at most 1,000 | tile 7 chains of 801 on clk, 1 of 52 on ring_clk on the current RTL (run 16), 795/796 on the old; top 4 of 961 on clk, 1 of 77 on ring_clk; shift simulation passes all 8 tile and 69 top chains | scan-shift and target checks, run 14 | met |
 | Static IR drop | 3% at 1.25 x peak (tile 0.6%, top 1.8% at peak) | tile 0.159% and top 1.875% (VDD) at 1.25 x peak, 2.034% added, by the IR maps; sign-off's ir check passes at both levels (run 14); run 09's grid gave top VSS 4.703% | runs 09, 14 | met |
-| Placed instances | about 26,000 per tile, 12,500 top | tile 25,504 (run 11); top 74,855 final, 60,959 of them buffers (runs 13, 14) | runs 11, 14 | recorded |
+| Placed instances | about 26,000 per tile, 12,500 top | tile 25,843 (run 16), 25,504 on the old RTL (run 11); top 74,855 final, 60,959 of them buffers (runs 13, 14) | runs 11, 14 | recorded |
 | Mutants | 85% of 30, 70% of 20 | top 100% and 95%; tile 100% and 100% with its ring bench, 95% by its own bench alone | runs 03, 11 | met, 1 survivor at the top listed |
 | Coverage | 90% lines and branches | top 98.9% and 97.5%, tile 99.1% and 98.0% | signoff coverage | met |
-| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS (runs 14, 15, the latter from an empty build); top SIGNOFF FAIL on 14a (25 checks pass, slack open, routing and electrical on stale pending rows only, clocks on one pin) and on 14b (clocks on one pin at TT by 0.879 ps, slack open, routing, ir and macros not read) | runs 14, 15 | open |
+| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS on the current RTL in `make signoff` (run 16), and on the old (runs 14, 15, the latter from an empty build); top not yet read by sign-off on the current RTL; top SIGNOFF FAIL on 14a (25 checks pass, slack open, routing and electrical on stale pending rows only, clocks on one pin) and on 14b (clocks on one pin at TT by 0.879 ps, slack open, routing, ir and macros not read) | runs 14, 15 | open |
 
 ## Using it
 
