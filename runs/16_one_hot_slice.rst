@@ -210,7 +210,43 @@ cases), so that the buffer keeps the pin's edge. This change was checked
 only for which pin it picks on the routed ECO's database; no ECO has run
 with it.
 
-5 Stage times
+5 Final top, own checks and sign-off
+====================================
+
+The final stage (fill and extraction) kept the threshold-voltage ECO's
+timing: -16.7 ps setup at SS, TNS -67.7 ps, +0.5 ps hold at FF, 74,766
+cells, 49.7% utilization. The top's own checks in `make signoff` on the
+final top:
+
+.. code-block:: text
+
+   check               verdict   figure
+   vt-share-top        PASS      SLVT 5.3% of 74,766 cells
+   channels-top        PASS      6 channels of 4.320 um, no cells, all kept out
+   targets-top-final   PASS      every item
+   scan-shift-top      PASS      69 of 69 chains
+   flat-timing         FAIL      func SS -15.5 ps, TNS -437.5 ps; func FF,
+                                 shift SS and FF pass; hold +5.5 ps
+
+Flat timing's worst setup paths across the tile boundary in mode func at
+SS:
+
+.. code-block:: text
+
+   -15.5  g_tile[3].u_tile/u_launch.present_slice[3] -> u_allocator.gnt_ok[6]/D
+   -13.8  ing3_valid -> g_tile[3].u_tile/u_queue.g_entry[0].u_entry_gate.u_icg/ENA
+   -12.6  ing3_valid -> g_tile[3].u_tile/u_queue.g_entry[2].u_entry_gate.u_icg/ENA
+   -12.0  ing7_valid -> g_tile[7].u_tile/u_queue.g_entry[0].u_entry_gate.u_icg/ENA
+   -10.9  ing7_valid -> g_tile[7].u_tile/u_queue.g_entry[2].u_entry_gate.u_icg/ENA
+
+The ing_valid paths of tiles 3 and 7 are those behind the routed ECO's
+delay cells, which their hold needed: the path into the entry gates has
+little room at either end.
+
+The top's sign-off (`signoff run signoff/swz_top.toml -j 8`) started at
+21:39 UTC with the pending rows of commit 29718bf. SIGNOFF_VERDICTS
+
+6 Stage times
 =============
 
 Wall time and peak memory from each stage's log, with CI on this commit
@@ -233,6 +269,10 @@ and the tile's sign-off beside the top's stages.
    top routed ECO, stopped       12        125.1 s     3.3 GB
    top routed ECO                12      2,541.7 s    33.5 GB
    top threshold-voltage ECO     12         78.3 s     2.1 GB
+   top final                     12        687.9 s    11.4 GB
+   top GDS merge                  1         32.0 s     2.6 GB
+   top views (each)               2      85 to 99 s    3.6 GB
+   flat timing                    -        457.1 s     3.9 GB
 
 The top's detailed route took 41 min against 1 h 56 min in run 12, and
 the routed ECO 42 min against 1 h 44 min in run 13; both ran beside CI or
@@ -240,9 +280,21 @@ the tile's sign-off only. CI on commit 384d66b (a clean clone, `.ci/run`
 with an empty home) passed, 12 of 12, in 736 s beside the top's detailed
 route.
 
-6 Not run
-=========
+7 Not run and next
+==================
 
-The top's routed ECO, threshold-voltage ECO, final stage, views and
-sign-off, flat timing, the top's own checks and the IR maps did not run
-on the new RTL. No figure of the top in this record is a sign-off figure.
+The top's sign-off did not end within the working session (section 5),
+and the IR maps, which read both sign-off runs, did not run. The figures
+of the top in sections 4 and 5 are the stages' own timing and flat
+timing, not sign-off's. The ECO script's new placement of delay cells has
+not run.
+
+The allocation path and the grant selects now miss by 16.7 and 12.1 ps at
+the two ends of the same allocator flops, about 29 ps in two cycles, so
+moving the skew alone cannot close both. By the top's own timing the
+allocation path starts at req_valid, which reaches all 24 slices' request
+bits; by flat timing at present_slice[3]. Both run through the
+least-recently-granted pick and the grant OR, which the one-hot slice did
+not change. If B cleared req_slice whenever req_valid is low, req_valid
+would leave the request bit's logic; that is a change of the RTL and the
+interface, needs the same review, and was not made.

@@ -158,6 +158,18 @@ Each run has a record of its own in this folder.
 |     |       |         | skew chains     |          |             |          |          |           |               |
 |     |       |         | per square      |          |             |          |          |           |               |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 16  | top   | 384d66b | detailed route  | -65.2    | -9,506.2    | -31.8    | 0        | 0 router  | 49.7%         |
+|     |       |         | (own report)    |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 16  | top   | e5088b9 | routed ECO      | -34.5    | -479.6      | +4.1     | 0        | 0 router  | 49.7%         |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 16  | top   | e5088b9 | threshold-      | -16.7    | -67.7       | +0.5     | 0        | no wire   | 74,766 cells, |
+|     |       |         | voltage ECO and |          |             |          |          | changed   | 5.3% SLVT     |
+|     |       |         | final           |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 16  | top   | e5088b9 | flat timing     | -15.5    | -437.5      | +5.5     | not run  | not run   | 49.7%         |
+|     |       |         |                 | flat     | flat        | flat     |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 
 Run 03 is the mutant analysis of the function checks and has no layout. Run
 10 is the schedule of `make signoff` from recorded stage times and built
@@ -166,4 +178,6 @@ nothing. Run 12's stages up to global route read the tile of run 11. Run
 section 4). Run 14 continues run 13's routed ECO database with stages run
 by hand on the commit named (its record, introduction). Run 15's
 build folders were lost with the machine before they ended; its figures
-were read from the logs as the runs went on.
+were read from the logs as the runs went on. Run 16's top stages from the
+routed ECO on ran in a second `make signoff` on commit e5088b9 (its
+record, introduction).

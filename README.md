@@ -158,8 +158,11 @@ Open:
   at 59.5 ps against 50 ps, each behind a hold delay cell that the routed
   ECO put on the pin itself (run 16, section 4). The ECO script now puts
   such a cell in front of the pin's buffer; no ECO has run with it.
-- Flat timing fails the same paths on the old RTL (-39.7 ps, TNS
-  -1,004.1 ps, run 14); it has not run on the current RTL. In 14a it also
+- Flat timing of the final top on the current RTL fails in mode func at
+  SS by 15.5 ps (TNS -437.5 ps) on the allocation path and by up to 13.8
+  ps on ing3_valid and ing7_valid behind the hold delay cells; the other
+  three runs pass, hold +5.5 ps (run 16). On the old RTL it failed by 39.7
+  ps (TNS -1,004.1 ps, run 14). In 14a it also
   failed ing4_valid and ing5_valid into tiles 4 and 5 by 2.7 and 1.2 ps,
   where flat timing hangs the input delay on a register clocked 13.0 ps
   later than the top's own timing does (run 14, section 4).
@@ -170,7 +173,7 @@ Open:
   stage times its critical path is about 7 h 50 min: the tile's chain 37
   min alone with its views (run 15), the top's stages to global route 37
   min, its detailed route 41 min and routed ECO 42 min, the
-  threshold-voltage ECO 1 min and the final stage about 20 min (run 16),
+  threshold-voltage ECO 1 min and the final stage 11 min (run 16),
   and the top's sign-off, 3 h 16 min whole at -j 12 (run 14). The top's
   sign-off is now the stage that keeps it over seven hours.
 - Clock slew at TT: 60.879 ps at u_allocator.gnt_sel_src[27]/CLK
