@@ -244,7 +244,9 @@ delay cells, which their hold needed: the path into the entry gates has
 little room at either end.
 
 The top's sign-off (`signoff run signoff/swz_top.toml -j 8`) started at
-21:39 UTC with the pending rows of commit 29718bf. SIGNOFF_VERDICTS
+21:39 UTC with the pending rows of commit 29718bf. By 22:02 UTC it had passed lock, size, structure, equiv, design, bench,
+coverage, rtl, gatesim, mutants (2 of 2 items) and crossings (10 of 10);
+the layout, timing and deck checks were still running.
 
 6 Stage times
 =============

@@ -13,7 +13,7 @@ register ring.
 ![Routed tile](runs/swz_tile_layout.png)
 
 One tile after detailed routing and the ECO at QUEUE_DEPTH 6, 155.5 x 51.8 um,
-outer edge at the top (run 11).
+outer edge at the top, with the one-hot request slice (run 16).
 
 ## Status
 
@@ -85,7 +85,8 @@ No release has been made.
 ![Routed top](runs/swz_top_layout.png)
 
 The final top after its ECOs and fill, 640.2 x 239.8 um, with the eight
-tiles as blocks and the spine between the rows (run 14).
+tiles as blocks and the spine between the rows, on the current RTL (run
+16; not signed off).
 
 Closed: the specification and interface, the review table, the Murphi
 models, the reference model, the RTL of both levels with its self-checking
