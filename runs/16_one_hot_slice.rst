@@ -206,9 +206,19 @@ bound of 50 ps, and the threshold-voltage ECO could not bring it down
 electrical check will fail on these two pins. The ECO script now puts
 such a delay cell in front of the buffer that drives the pin where that
 buffer drives the pin alone (the input buffer of ing_valid in both
-cases), so that the buffer keeps the pin's edge. This change was checked
-only for which pin it picks on the routed ECO's database; no ECO has run
-with it.
+cases), so that the buffer keeps the pin's edge. The new script's ECO was
+run on the detailed route's database up to its incremental global route,
+in a scratch folder beside the sign-off: its repair came out as before
+(2 delay cells, 674 cells legalized, 1,331 nets), the delay cells now
+drive the input buffers (BUFx2) of ing_valid of tiles 3 and 7, and
+report_check_types found no slew over its limit on the global route's
+estimate. Its timing on that estimate (-40.2 ps setup at the pin, +61.3
+ps hold) is not comparable, since the ECO's own estimate read -51.6 ps
+where its extraction later read -34.5 ps. The ECO has not been run with
+the new script to its end. Hold at these pins lacked about 4 ps before
+the delay cells (the ECO's hold repair stopped at -4.0 ps), and a delay
+cell costs them 15 to 20 ps of setup, so a slower flavour or size of the
+input buffer may fit the window better than a delay cell.
 
 5 Final top, own checks and sign-off
 ====================================
