@@ -52,11 +52,12 @@ exactly as in run 11 and signed it off again (SIGNOFF PASS, 28 checks,
 15 min at -j 6), with every own check of the tile passing (run 15).
 
 The design as a whole is **not signed off**. On the current RTL the top
-reached, after its threshold-voltage ECO, -16.7 ps of setup at SS (TNS
--67.7 ps) and +0.5 ps of hold at FF by the stage's own timing on its
-extraction, against -41.9 ps and -219.9 ps on the old RTL (run 16,
-section 4); two ing_valid pins of the tiles carry 59.5 ps of transition
-behind hold delay cells against their 50 ps bound. On the old RTL, one whole `signoff run signoff/swz_top.toml` on the final top of run 14
+reached -16.7 ps of setup at SS at sign-off (TNS -67.7 ps, 10
+endpoints), against -41.9 ps and -219.9 ps on the old RTL, with hold met
+(run 16, sections 4 and 5); two ing_valid pins of the tiles carry 59.5 ps
+of transition behind hold delay cells against their 50 ps bound. The
+top's whole sign-off run on the current RTL had not ended when this
+README was written; the checks it had read are in run 16's record. On the old RTL, one whole `signoff run signoff/swz_top.toml` on the final top of run 14
 (its first threshold-voltage ECO, 14a) ended SIGNOFF FAIL after 3 h 16
 min, with 25 checks passed: DRC (the deck on 312 of the die's 1,560
 windows), LVS, routing's own items (no router-checker marker left, no
@@ -144,11 +145,10 @@ Done in this round:
 
 Open:
 
-- Top setup in mode func at SS: on the current RTL, -16.7 ps after the
-  threshold-voltage ECO on the allocation path to gnt_ok[6], which now
-  starts at tile 3's req_valid (it fans out to all 24 slices' request
-  bits), and up to -12.1 ps on grant selects into tiles 3 and 0 (run 16,
-  by the stage's own timing; not yet read by sign-off). On the old RTL
+- Top setup in mode func at SS: on the current RTL, -16.7 ps at sign-off
+  on the allocation path from tile 3's req_slice[3] to gnt_ok[6], 10
+  endpoints, TNS -67.7 ps, and up to -12.1 ps on grant selects into tiles
+  3 and 0 (run 16). On the old RTL
   the allocation path missed by 41.9 ps at sign-off (run 14). Five
   attempts are recorded: repair at global route (run 06), repair_timing
   on the routed top (run 09), useful skew on the allocator's flops (run
@@ -156,7 +156,8 @@ Open:
   slice (run 16). The grant selects leave the same flops two skew buffers
   late, so the skew trades one path against the other.
 - Tile input transitions on the current RTL: ing_valid of tiles 3 and 7
-  at 59.5 ps against 50 ps, each behind a hold delay cell that the routed
+  at 59.5 ps against 50 ps at sign-off (electrical OPEN on its pending
+  row), each behind a hold delay cell that the routed
   ECO put on the pin itself (run 16, section 4). The ECO script now puts
   such a cell in front of the pin's buffer; no ECO has run with it.
 - Flat timing of the final top on the current RTL fails in mode func at
