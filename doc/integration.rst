@@ -446,10 +446,11 @@ sign-off figures come from the grid of run 09 and its bump file (commit
 4cf18d7). The grid of section 3.3 was measured by sign-off's ir check alone
 on the routed top of run 12 before its ECO, at 56.4 mW of workload power.
 The IR maps at 1.25 times peak were made from the ir checks of the whole
-sign-off runs of run 14 (the top of 14a and the tile), which gave the same
-figures as run 13's; runs/ir_LEVEL_NET.png holds the four maps, written by
-scripts/ir_maps.py through `make ir-maps`. That top's workload power at
-sign-off was 56.5 mW (run 14).
+sign-off runs of run 16, on the RTL with the one-hot request slice;
+runs/ir_LEVEL_NET.png holds the four maps, written by scripts/ir_maps.py
+through `make ir-maps`. That top's workload power at sign-off was 57.5 mW
+(run 16). Run 14's maps, on the old RTL, gave the same figures as run
+13's.
 
 +-----------------+-----------+------------+-------------+-----------------------+--------------+
 | Level and rail  | At 1.25 x | Limit at   | At peak     | Place of the worst    | Run          |
@@ -491,6 +492,22 @@ sign-off was 56.5 mW (run 14).
 | pairs           | 11.9 mV   |            |             | (400.03, 34.29) um    |              |
 +-----------------+-----------+------------+-------------+-----------------------+--------------+
 | tile and top    | 2.034%    | 3.0%       |             |                       | 11 and 13    |
+| added, worst    |           |            |             |                       |              |
+| rail of each    |           |            |             |                       |              |
++-----------------+-----------+------------+-------------+-----------------------+--------------+
+| tile, VDD       | 0.199%    | 0.75%      | 0.16%       | clkbuf_1_1__f_clk_regs| 16           |
+|                 |           |            |             | at (65.45, 29.97) um  |              |
++-----------------+-----------+------------+-------------+-----------------------+--------------+
+| tile, VSS       | 0.194%    | 0.75%      | 0.16%       | clkbuf_1_1__f_clk_regs| 16           |
+|                 |           |            |             | at (65.45, 30.24) um  |              |
++-----------------+-----------+------------+-------------+-----------------------+--------------+
+| top, VDD, M8    | 1.903%,   | 2.25%      | 1.52%       | g_tile[5].u_tile at   | 16, final    |
+| pairs           | 13.3 mV   |            |             | (240.19, 33.91) um    |              |
++-----------------+-----------+------------+-------------+-----------------------+--------------+
+| top, VSS, M8    | 1.731%,   | 2.25%      | 1.38%       | g_tile[6].u_tile at   | 16, final    |
+| pairs           | 12.1 mV   |            |             | (400.03, 34.29) um    |              |
++-----------------+-----------+------------+-------------+-----------------------+--------------+
+| tile and top    | 2.103%    | 3.0%       |             |                       | 16           |
 | added, worst    |           |            |             |                       |              |
 | rail of each    |           |            |             |                       |              |
 +-----------------+-----------+------------+-------------+-----------------------+--------------+

@@ -14,8 +14,7 @@ whose tile files are those of 384d66b) and no top. Its routed ECO stopped
 on a fault of the ECO script (section 4), and `make signoff` ran again on
 commit e5088b9 from 20:43 UTC, from the routed ECO on. The tile's sign-off
 and own checks ran to their end in both. The top's stages ran to the final
-database; what its sign-off gave by the time this record was written is in
-section 5.
+database, and every check of `make signoff` ran to its end (section 5).
 
 1 The change and its reason
 ===========================
@@ -253,10 +252,57 @@ The ing_valid paths of tiles 3 and 7 are those behind the routed ECO's
 delay cells, which their hold needed: the path into the entry gates has
 little room at either end.
 
-The top's sign-off (`signoff run signoff/swz_top.toml -j 8`) started at
-21:39 UTC with the pending rows of commit 29718bf. By 22:02 UTC it had passed lock, size, structure, equiv, design, bench,
-coverage, rtl, gatesim, mutants (2 of 2 items) and crossings (10 of 10);
-the layout, timing and deck checks were still running.
+The top's sign-off (`signoff run signoff/swz_top.toml -j 8`) ran from
+21:39 UTC with the pending rows of commit 29718bf and took 1 h 41 min
+(6,072.9 s, 27.6 GB), beside flat timing and the own checks:
+
+.. code-block:: text
+
+   SIGNOFF FAIL swz_top (not signed off): 27 passed; failed: record;
+   open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+   lock size structure equiv design bench coverage rtl gatesim mutants
+   crossings power parasitics corners drc lvs clocks exceptions
+   constrained sdc placement grid ir macros routing levels goals   PASS
+   slack        OPEN  setup/func/SS -16.732 ps, req_slice[3] of tile 3 to
+                      gnt_ok[6], 10 of 29,054 endpoints, 67.7 ps in all
+   electrical   OPEN  slew/func/SS and slew/shift/SS: ing_valid of tiles
+                      3 and 7 at 59.55 and 59.42 ps (at most 50)
+   record       FAIL  setup_slack_ns -0.016732 recorded as -0.041896;
+                      synth_cells 13,655 recorded as 14,364
+
+   hold_slack_ns=0.000863  power_mw=57.497  wire_length_um=2.9869e+06
+
+Clocks now pass (13 of 13): the clock slew at TT that failed run 15 is
+gone with the shorter useful-skew chains. Routing passes with no marker,
+short or open, and IR passes at the bumps. The record check compares the
+run's figures with runs/signoff.csv, which run 15 wrote on the old RTL;
+the slack improved and the one-hot change took 709 cells out of the
+top's synthesized netlist. A run of size and slack alone with --record
+followed, to write the new figures (section 5.1).
+
+The own checks' summary of `make signoff`:
+
+.. code-block:: text
+
+   PASS  signoff-tile, xsim, scan-shift-tile, scan-shift-top, vt-share-tile,
+         vt-share-top, ir-maps, utilization-tile, channels-top,
+         targets-tile-final, targets-top-final
+   FAIL  signoff-top (above), flat-timing (above)
+   signoff: 11 passed, 2 failed
+
+The IR maps at 1.25 times peak (ir_maps: PASS):
+
+.. code-block:: text
+
+   tile VDD  0.199%   tile VSS  0.194%   (limit 0.75%)
+   top VDD   1.903%   top VSS   1.731%   (limit 2.25%)
+   total     0.199% + 1.903% = 2.103%, limit 3.0%
+
+5.1 Record of the figures
+-------------------------
+
+RECORD_RESULT
 
 6 Stage times
 =============
@@ -295,11 +341,12 @@ route.
 7 Not run and next
 ==================
 
-The top's sign-off did not end within the working session (section 5),
-and the IR maps, which read both sign-off runs, did not run. The figures
-of the top in sections 4 and 5 are the stages' own timing and flat
-timing, not sign-off's. The ECO script's new placement of delay cells has
-not run.
+`make signoff` did not run from an empty build: the tile was built by
+hand before it, and the top's stages from the routed ECO on ran in a
+second `make signoff` after the fix of section 4. The hand-off views
+(`make handoff`) and their reading were not run on the current RTL. The
+ECO script's new placement of delay cells has run only up to its
+incremental global route.
 
 The allocation path and the grant selects now miss by 16.7 and 12.1 ps at
 the two ends of the same allocator flops, about 29 ps in two cycles, so

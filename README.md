@@ -52,12 +52,15 @@ exactly as in run 11 and signed it off again (SIGNOFF PASS, 28 checks,
 15 min at -j 6), with every own check of the tile passing (run 15).
 
 The design as a whole is **not signed off**. On the current RTL the top
-reached -16.7 ps of setup at SS at sign-off (TNS -67.7 ps, 10
-endpoints), against -41.9 ps and -219.9 ps on the old RTL, with hold met
-(run 16, sections 4 and 5); two ing_valid pins of the tiles carry 59.5 ps
-of transition behind hold delay cells against their 50 ps bound. The
-top's whole sign-off run on the current RTL had not ended when this
-README was written; the checks it had read are in run 16's record. On the old RTL, one whole `signoff run signoff/swz_top.toml` on the final top of run 14
+gave SIGNOFF FAIL in run 16 (`make signoff`, 1 h 41 min at -j 8): 27
+checks passed, among them clocks, routing, IR, DRC, LVS and every
+function check; slack and electrical are open on their pending rows
+(-16.7 ps of setup at SS on 10 endpoints, TNS -67.7 ps, against -41.9
+ps and -219.9 ps on the old RTL; two ing_valid pins of the tiles at 59.5
+ps behind hold delay cells against their 50 ps bound); and the record
+check failed because runs/signoff.csv still held the old RTL's figures.
+Hold passes (+0.9 ps). Flat timing fails by 15.5 ps. The run 15 clock
+slew miss at TT is gone. On the old RTL, one whole `signoff run signoff/swz_top.toml` on the final top of run 14
 (its first threshold-voltage ECO, 14a) ended SIGNOFF FAIL after 3 h 16
 min, with 25 checks passed: DRC (the deck on 312 of the die's 1,560
 windows), LVS, routing's own items (no router-checker marker left, no
@@ -172,17 +175,14 @@ Open:
   no whole run of the top has yet ended without a failure outside
   signoff/pending.
 - `make signoff` has not run from an empty build to its end. By run 16's
-  stage times its critical path is about 7 h 50 min: the tile's chain 37
-  min alone with its views (run 15), the top's stages to global route 37
-  min, its detailed route 41 min and routed ECO 42 min, the
-  threshold-voltage ECO 1 min and the final stage 11 min (run 16),
-  and the top's sign-off, 3 h 16 min whole at -j 12 (run 14). The top's
-  sign-off is now the stage that keeps it over seven hours.
-- Clock slew at TT: 60.879 ps at u_allocator.gnt_sel_src[27]/CLK
-  against 60 ps on the old RTL, behind a useful-skew chain for flops 67 um
-  apart (run 15, section 2). The clock tree stage now builds shorter
-  chains (run 16, section 3); sign-off's clocks check has not read a top
-  built with them.
+  stage times its critical path is about 4 h 30 min: the tile's chain
+  with its views about 39 min, the top's stages to global route 34 min,
+  its detailed route 41 min and routed ECO 42 min, the final stage and GDS
+  12 min, and the top's whole sign-off 1 h 41 min at -j 8 (run 16). Run
+  16 ran in two `make signoff` runs on a build folder that held the tile.
+- runs/signoff.csv holds the top's figures of run 15 (old RTL); run 16's
+  sign-off failed its record check on setup slack and synthesized cells,
+  which the one-hot change moved (see run 16, section 5.1).
 - Release 1.0 has not been made.
 
 Known weaknesses of the bench: top mutant 110 survives the top's mutants
@@ -200,8 +200,8 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +2.8 ps at sign-off on the current RTL (run 16), +1.9 ps on the old (runs 11, 14); top -16.7 ps after the threshold-voltage ECO on the current RTL by the stage's own timing, not yet by sign-off (run 16); on the old RTL -41.9 ps at sign-off on the allocator, 11 endpoints, and -39.7 ps flat (run 14); -92.1 ps at sign-off and -96.7 ps flat in run 09 | runs 09, 11, 14 | met at the tile, open at the top |
-| Hold at SS and FF | 0 ps | tile +6.0 ps at sign-off on the current RTL (run 16), +4.1 ps on the old (runs 11, 14); top +0.5 ps at FF after the threshold-voltage ECO on the current RTL by the stage's own timing (run 16); on the old RTL the top passes sign-off's slack check in both modes, +5.4 ps at FF by sign-off and flat (run 14) | runs 11, 14 | met |
+| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +2.8 ps at sign-off on the current RTL (run 16), +1.9 ps on the old (runs 11, 14); top -16.7 ps at sign-off on the current RTL, 10 endpoints, and -15.5 ps flat (run 16); on the old RTL -41.9 ps at sign-off on the allocator, 11 endpoints, and -39.7 ps flat (run 14); -92.1 ps at sign-off and -96.7 ps flat in run 09 | runs 09, 11, 14 | met at the tile, open at the top |
+| Hold at SS and FF | 0 ps | tile +6.0 ps at sign-off on the current RTL (run 16), +4.1 ps on the old (runs 11, 14); top +0.9 ps at sign-off and +5.5 ps flat on the current RTL (run 16); on the old RTL the top passes sign-off's slack check in both modes, +5.4 ps at FF by sign-off and flat (run 14) | runs 11, 14 | met |
 | Uncertainty and derates | 25 ps setup, 8 ps hold, 5% | in every SDC and stage; sign-off's sdc check passes at both levels | flow/constraints, run 14 | met |
 | Port budgets | ing 440, egr 400, crd 360 ps, ring 4 ns | both levels' budgets pass sign-off's sdc and constrained checks (run 14) | run 14 | met |
 | Tile input transitions | 100 ps lanes and scan_en, 50 ps others (section 8.5) | tile signed off at them; views hold them as max_transition (run 11); on the current RTL two ing_valid pins read 59.5 ps behind hold delay cells (run 16); on the old RTL the top meets them at every tile pin, worst 99.8 ps, and sign-off's electrical check passes on its items (run 14) | runs 11, 14, 16 | open on the current RTL |
@@ -213,11 +213,11 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 | Top layers | M1 to M7, M8 and M9 power | routed on M2 to M7, grid M7 to M9; sign-off's routing check finds no marker, short, open or pin outside the die (run 14, its only fail a stale pending row) | runs 12, 14 | met |
 | SLVT share | at most 25% per level | tile 6.4% on the current RTL (run 16); tile 7.8%, top 6.0% on the old (run 14) | vt-share check, runs 14, 16 | met |
 | Scan | full scan, chains of at most 1,000 | tile 7 chains of 801 on clk, 1 of 52 on ring_clk on the current RTL (run 16), 795/796 on the old; top 4 of 961 on clk, 1 of 77 on ring_clk; shift simulation passes all 8 tile and 69 top chains | scan-shift and target checks, run 14 | met |
-| Static IR drop | 3% at 1.25 x peak (tile 0.6%, top 1.8% at peak) | tile 0.159% and top 1.875% (VDD) at 1.25 x peak, 2.034% added, by the IR maps; sign-off's ir check passes at both levels (run 14); run 09's grid gave top VSS 4.703% | runs 09, 14 | met |
+| Static IR drop | 3% at 1.25 x peak (tile 0.6%, top 1.8% at peak) | tile 0.199% and top 1.903% (VDD) at 1.25 x peak, 2.103% added, by the IR maps; sign-off's ir check passes at both levels (run 16; run 14 on the old RTL: 2.034%); run 09's grid gave top VSS 4.703% | runs 09, 14, 16 | met |
 | Placed instances | about 26,000 per tile, 12,500 top | tile 25,843 (run 16), 25,504 on the old RTL (run 11); top 74,855 final, 60,959 of them buffers (runs 13, 14) | runs 11, 14 | recorded |
 | Mutants | 85% of 30, 70% of 20 | top 100% and 95%; tile 100% and 100% with its ring bench, 95% by its own bench alone | runs 03, 11 | met, 1 survivor at the top listed |
 | Coverage | 90% lines and branches | top 98.9% and 97.5%, tile 99.1% and 98.0% | signoff coverage | met |
-| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS on the current RTL in `make signoff` (run 16), and on the old (runs 14, 15, the latter from an empty build); top not yet read by sign-off on the current RTL; top SIGNOFF FAIL on 14a (25 checks pass, slack open, routing and electrical on stale pending rows only, clocks on one pin) and on 14b (clocks on one pin at TT by 0.879 ps, slack open, routing, ir and macros not read) | runs 14, 15 | open |
+| Sign-off | SIGNOFF PASS at both levels in one run | tile SIGNOFF PASS on the current RTL in `make signoff` (run 16), and on the old (runs 14, 15, the latter from an empty build); top SIGNOFF FAIL on the current RTL, 27 passed, slack and electrical open, record failed on figures the RTL change moved (run 16); top SIGNOFF FAIL on 14a (25 checks pass, slack open, routing and electrical on stale pending rows only, clocks on one pin) and on 14b (clocks on one pin at TT by 0.879 ps, slack open, routing, ir and macros not read) | runs 14, 15 | open |
 
 ## Using it
 
