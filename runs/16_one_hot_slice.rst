@@ -302,7 +302,19 @@ The IR maps at 1.25 times peak (ir_maps: PASS):
 5.1 Record of the figures
 -------------------------
 
-RECORD_RESULT
+`signoff run signoff/swz_top.toml --only size,slack --record -j 12` on
+the same final top, from 23:27 UTC, took about 20 minutes. Size passed
+and slack stayed open on its pending row at the same -16.732 ps. Its
+record step wrote four figures to runs/signoff.csv and compared none:
+
+.. code-block:: text
+
+   synth_cells=13655 period_ns=0.8889 setup_slack_ns=-0.016732
+   hold_slack_ns=0.000863
+
+The other figures in runs/signoff.csv (power, wire length, cell area and
+the rest) are still run 15's; the next whole run with --record writes
+them.
 
 6 Stage times
 =============

@@ -170,6 +170,10 @@ Each run has a record of its own in this folder.
 | 16  | top   | e5088b9 | flat timing     | -15.5    | -437.5      | +5.5     | not run  | not run   | 49.7%         |
 |     |       |         |                 | flat     | flat        | flat     |          |           |               |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 16  | top   | e5088b9 | sign-off,       | -16.7    | -67.7       | +0.9     | not run  | drc pass, | 49.7% of      |
+|     |       |         | SIGNOFF FAIL,   |          |             |          |          | routing   | 640.2 x 239.8 |
+|     |       |         | 27 passed       |          |             |          |          | pass      | um            |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 
 Run 03 is the mutant analysis of the function checks and has no layout. Run
 10 is the schedule of `make signoff` from recorded stage times and built

@@ -25,11 +25,11 @@ swz_top,core_area_um2,151861
 swz_top,die_area_um2,153500
 swz_top,excepted_endpoints,376
 swz_top,exceptions,17
-swz_top,hold_slack_ns,0.005373
+swz_top,hold_slack_ns,0.000863
 swz_top,max_delays_ns,0.8889
 swz_top,period_ns,0.8889
 swz_top,power_mw,56.5103
-swz_top,setup_slack_ns,-0.041896
-swz_top,synth_cells,14364
+swz_top,setup_slack_ns,-0.016732
+swz_top,synth_cells,13655
 swz_top,timed_endpoints,74140
 swz_top,wire_length_um,2.96691e+06

@@ -180,9 +180,12 @@ Open:
   its detailed route 41 min and routed ECO 42 min, the final stage and GDS
   12 min, and the top's whole sign-off 1 h 41 min at -j 8 (run 16). Run
   16 ran in two `make signoff` runs on a build folder that held the tile.
-- runs/signoff.csv holds the top's figures of run 15 (old RTL); run 16's
-  sign-off failed its record check on setup slack and synthesized cells,
-  which the one-hot change moved (see run 16, section 5.1).
+- Run 16's top sign-off failed its record check on setup slack and
+  synthesized cells, which the one-hot change moved. A run of size and
+  slack with --record then wrote those figures (and hold) to
+  runs/signoff.csv; its other top figures are run 15's and lie within the
+  check's 2% of run 16's (run 16, section 5.1). No whole run has yet
+  passed the record check on the current RTL.
 - Release 1.0 has not been made.
 
 Known weaknesses of the bench: top mutant 110 survives the top's mutants
