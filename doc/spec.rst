@@ -601,6 +601,18 @@ other tiles. About 2,770 wires therefore cross every section of the spine, the
 far lanes, up to about 550 um long, use M4 and M6, and M2 carries the short
 ones.
 
+The global router assigns layers by congestion and via count, not by
+resistance, and in run 18 it left 76 to 91 um spans of the far lanes on M2
+while M4 held under half of its tracks across the spine. After global
+routing, and after the allocator's hops of section 8.6, every horizontal span
+of 20 um or more that is still on M2 is therefore moved to M4 in the router's
+own segments, or to M6 where M4 has no room, longest first. A routing cell of
+0.57 um takes at most seven M4 wires, which is three quarters of its 11.9
+tracks as the router's 25% adjustment leaves them, less one, and on M6 its
+free tracks beside the straps less two. A span may move up to two rows on M4 and up to
+eight on M6, joined by a jog on the layer below. Section 8.6 gives each
+layer's delay per um.
+
 M4 at 48 nm pitch and M6 at 64 nm pitch give 36.5 horizontal tracks per um of
 spine height, so the wires alone would fill 76 um. A third to two fifths of
 those tracks go to the power straps, the local wiring of the spine flip-flops

@@ -83,8 +83,9 @@ TOP_VT       := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/swz_top/con
 
 # Threads of each level's stages. make signoff pins them, and THREADS
 # serves every other call.
-TILE_THREADS ?= $(THREADS)
-TOP_THREADS  ?= $(THREADS)
+TILE_THREADS      ?= $(THREADS)
+TOP_THREADS       ?= $(THREADS)
+TOP_PLACE_THREADS ?= $(TOP_THREADS)
 
 # $(call openroad_stage,LEVEL_BUILD,SDC,VT_LIST,SCRIPT,LOG_NAME,THREADS)
 define openroad_stage
@@ -167,27 +168,27 @@ TILE_VIEWS = $(TILE_BUILD)/swz_tile.lef $(TILE_BUILD)/swz_tile_ss.lib
 $(TOP_BUILD)/2_floorplan.stamp: $(TOP_BUILD)/synth/results/1_2_yosys.v $(TILE_VIEWS) flow/swz_top/floorplan.tcl $(FLOW_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
-	$(call TOP_STAGE,flow/swz_top/floorplan.tcl,2_floorplan)
+	$(call TOP_STAGE,flow/swz_top/floorplan.tcl,2_floorplan,$(TOP_PLACE_THREADS))
 
 $(TOP_BUILD)/2_1_scan.stamp: $(TOP_BUILD)/2_floorplan.odb flow/swz_top/scan.tcl $(FLOW_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_BUILD)/2_1_scan.odb: $(TOP_BUILD)/2_1_scan.stamp
-	$(call TOP_STAGE,flow/swz_top/scan.tcl,2_1_scan)
+	$(call TOP_STAGE,flow/swz_top/scan.tcl,2_1_scan,$(TOP_PLACE_THREADS))
 
 $(TOP_BUILD)/3_pdn.stamp: $(TOP_BUILD)/2_1_scan.odb flow/swz_top/pdn.tcl $(FLOW_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.stamp
-	$(call TOP_STAGE,flow/swz_top/pdn.tcl,3_pdn)
+	$(call TOP_STAGE,flow/swz_top/pdn.tcl,3_pdn,$(TOP_PLACE_THREADS))
 
 $(TOP_BUILD)/4_pins.stamp: $(TOP_BUILD)/3_pdn.odb flow/swz_top/pins.tcl $(FLOW_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_BUILD)/4_pins.odb: $(TOP_BUILD)/4_pins.stamp
-	$(call TOP_STAGE,flow/swz_top/pins.tcl,4_pins)
+	$(call TOP_STAGE,flow/swz_top/pins.tcl,4_pins,$(TOP_PLACE_THREADS))
 
 $(TOP_BUILD)/5_place.stamp: $(TOP_BUILD)/4_pins.odb flow/swz_top/place.tcl $(FLOW_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.stamp
-	$(call TOP_STAGE,flow/swz_top/place.tcl,5_place)
+	$(call TOP_STAGE,flow/swz_top/place.tcl,5_place,$(TOP_PLACE_THREADS))
 
 .PHONY: floorplan-top place-top
 floorplan-top: $(TOP_BUILD)/4_pins.odb

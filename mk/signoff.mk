@@ -36,13 +36,16 @@ SIGNOFF_BUILT  := $(BACKEND_TILE)/final.gds $(BACKEND_VIEWS) $(TOP_BUILD)/final.
 
 # Threads
 # Every stage of a level keeps the thread count of the run that closed it,
-# because placement and routing may come out differently on another count. The three views of a level
-# run side by side. The jobs of about 30 GB (the top's detailed route and
-# ECO) follow one another, and only the tile's sign-off, if it runs late,
-# can overlap the first. make's job slots bound the number of jobs, and
-# the pins below set their threads.
+# because placement and routing may come out differently on another count.
+# The top's stages up to global route ran at 8 threads in run 19, and its
+# detailed route and ECOs at 12. The three views of a level run side by
+# side. The jobs of about 30 GB (the top's detailed route and ECO) follow
+# one another, and only the tile's sign-off, if it runs late, can overlap
+# the first. make's job slots bound the number of jobs, and the pins below
+# set their threads.
 SIGNOFF_JOBS       := 8
-SIGNOFF_PINS       := TILE_THREADS=8 TILE_VIEW_THREADS=4 TOP_THREADS=12 TOP_VIEW_THREADS=2
+SIGNOFF_PINS       := TILE_THREADS=8 TILE_VIEW_THREADS=4 TOP_PLACE_THREADS=8 TOP_THREADS=12 \
+                      TOP_VIEW_THREADS=2
 SIGNOFF_TILE_CORES := 6
 SIGNOFF_TOP_CORES  := 8
 

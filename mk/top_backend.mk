@@ -8,19 +8,19 @@ TOP_TILE_VIEWS      := $(TILE_BUILD)/swz_tile_ss.lib $(TILE_BUILD)/swz_tile_ff.l
 $(TOP_BUILD)/6_stitch.stamp: $(TOP_BUILD)/5_place.odb $(TOP_TILE_VIEWS) flow/swz_top/scan_stitch.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_BUILD)/6_stitch.odb: $(TOP_BUILD)/6_stitch.stamp
-	$(call TOP_STAGE,flow/swz_top/scan_stitch.tcl,6_stitch)
+	$(call TOP_STAGE,flow/swz_top/scan_stitch.tcl,6_stitch,$(TOP_PLACE_THREADS))
 
 $(TOP_BUILD)/7_cts.stamp: $(TOP_BUILD)/6_stitch.odb $(TOP_TILE_VIEWS) flow/swz_top/cts.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/7_cts.stamp
-	$(call TOP_STAGE,flow/swz_top/cts.tcl,7_cts)
+	$(call TOP_STAGE,flow/swz_top/cts.tcl,7_cts,$(TOP_PLACE_THREADS))
 
 $(TOP_BUILD)/8_global_route.stamp: $(TOP_BUILD)/7_cts.odb $(TOP_TILE_VIEWS) flow/swz_top/global_route.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/8_global_route.stamp
-	$(call TOP_STAGE,flow/swz_top/global_route.tcl,8_global_route)
+	$(call TOP_STAGE,flow/swz_top/global_route.tcl,8_global_route,$(TOP_PLACE_THREADS))
 
-$(TOP_BUILD)/9_route.stamp: $(TOP_BUILD)/8_global_route.odb $(TOP_TILE_VIEWS) flow/swz_top/route.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_SDC) FORCE
+$(TOP_BUILD)/9_route.stamp: $(TOP_BUILD)/8_global_route.odb $(TOP_TILE_VIEWS) flow/swz_top/route.tcl flow/swz_top/wire_layers.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/9_route.stamp
 	$(call TOP_STAGE,flow/swz_top/route.tcl,9_route)

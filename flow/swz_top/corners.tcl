@@ -224,3 +224,136 @@ proc move_hops_to_m6 {tag} {
   read_global_route_segments $moved_file
   puts "$tag: [llength $spans] horizontal hop spans, $moved moved to M6 ($shifted of them to another row), $kept kept for want of room"
 }
+
+# Long horizontal spans left on M2 onto M4, or else M6, in the global
+# router's segments. The router's layer assignment counts vias, not
+# resistance, and left the far spine lanes with spans of 76 to 91 um on M2
+# (46 ohm/um) in run 18, while M4 (20 ohm/um) held under half of its tracks
+# across the spine. Spans of at least min_span go, longest first, to the
+# nearest row whose cells all have room: on M4 three quarters of the tracks
+# less one, as the router's 25% adjustment leaves them, and on M6 the free
+# tracks beside the straps less two. Via stacks join the span's ends, with a
+# jog on the layer below where the row moved.
+proc move_long_spans_up {tag {min_span 20.0}} {
+  global build
+  set source_file $build/reports/$tag.segments_up_in
+  set moved_file  $build/reports/$tag.segments_up
+  write_global_route_segments $source_file
+  set layers {M1 M2 M3 M4 M5 M6 M7}
+  set block  [ord::get_db_block]
+  set tech   [ord::get_db_tech]
+  set dbu    [$block getDbUnitsPerMicron]
+  set shortest [expr {round($min_span * $dbu)}]
+
+  # Rows taken by the grid's M6 straps
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+        lappend straps [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set straps [lsort -unique $straps]
+
+  # Segments by net, and M4 and M6 use per routing cell
+  set channel [open $source_file]
+  set lines {}
+  set step  0
+  set net   ""
+  set spans {}
+  set upper {}
+  array set use {}
+  while {[gets $channel line] >= 0} {
+    lappend lines $line
+    if {[llength $line] == 1 && $line ne "(" && $line ne ")"} {
+      set net $line
+      continue
+    }
+    if {[llength $line] != 6} continue
+    lassign $line x0 y0 layer0 x1 y1 layer1
+    if {$layer0 ne $layer1 || $y0 != $y1 || $x0 == $x1} continue
+    set length [expr {abs($x1 - $x0)}]
+    if {$step == 0 || $length < $step} { set step $length }
+    if {$layer0 in {M4 M6}} {
+      lappend upper [list $layer0 [expr {min($x0, $x1)}] [expr {max($x0, $x1)}] $y0]
+    } elseif {$layer0 eq "M2" && $length >= $shortest} {
+      lappend spans [list [expr {[llength $lines] - 1}] $length $x0 $x1 $y0]
+    }
+  }
+  close $channel
+  if {$step == 0} { error "$tag: no horizontal segment in the global route" }
+  foreach span $upper {
+    lassign $span layer low high y
+    for {set x $low} {$x < $high} {incr x $step} { incr use($layer,$x,$y) }
+  }
+  set m4_capacity [expr {int($step / double([[$tech findLayer M4] getPitchY]) * 0.75) - 1}]
+  set m6_pitch    [[$tech findLayer M6] getPitchY]
+
+  # Moves, longest first
+  set moved(M4) 0
+  set moved(M6) 0
+  set kept 0
+  set length_moved 0
+  foreach span [lsort -integer -decreasing -index 1 $spans] {
+    lassign $span index length x0 x1 y0
+    set low  [expr {min($x0, $x1)}]
+    set high [expr {max($x0, $x1)}]
+    set found ""
+    foreach {layer max_shift} {M4 2 M6 8} {
+      foreach shift [concat 0 {*}[lmap k [lrange {1 2 3 4 5 6 7 8} 0 [expr {$max_shift - 1}]] {list $k -$k}]] {
+        set y [expr {$y0 + $shift * $step}]
+        if {$layer eq "M4"} {
+          set capacity $m4_capacity
+        } else {
+          if {![info exists m6_capacity($y)]} {
+            set taken 0
+            foreach strap $straps {
+              lassign $strap bottom top
+              set overlap [expr {min($y + $step / 2, $top) - max($y - $step / 2, $bottom)}]
+              if {$overlap > 0} { incr taken $overlap }
+            }
+            set m6_capacity($y) [expr {max(0, ($step - $taken) / $m6_pitch - 2)}]
+          }
+          set capacity $m6_capacity($y)
+        }
+        set free [expr {$capacity > 0}]
+        for {set x $low} {$free && $x < $high} {incr x $step} {
+          if {[info exists use($layer,$x,$y)] && $use($layer,$x,$y) >= $capacity} { set free 0 }
+        }
+        if {$free} { set found $y; break }
+      }
+      if {$found ne ""} break
+    }
+    if {$found eq ""} { incr kept; continue }
+    for {set x $low} {$x < $high} {incr x $step} { incr use($layer,$x,$found) }
+
+    # Via stacks from M2 to the layer below the span, a jog there where the
+    # row moved, and the span itself
+    set top [lsearch $layers $layer]
+    set jog [lindex $layers [expr {$top - 1}]]
+    set new {}
+    foreach x [list $x0 $x1] {
+      for {set level 1} {$level < $top - 1} {incr level} {
+        lappend new "$x $y0 [lindex $layers $level] $x $y0 [lindex $layers [expr {$level + 1}]]"
+      }
+      if {$found != $y0} {
+        lappend new "$x $y0 $jog $x $found $jog"
+      }
+      lappend new "$x $found $jog $x $found $layer"
+    }
+    lappend new "$x0 $found $layer $x1 $found $layer"
+    lset lines $index [join $new "\n"]
+    incr moved($layer)
+    incr length_moved $length
+  }
+
+  set channel [open $moved_file w]
+  foreach line $lines { puts $channel $line }
+  close $channel
+  read_global_route_segments $moved_file
+  puts [format "%s: %d M2 spans of %.0f um or more, %d moved to M4 and %d to M6 (%.0f um), %d kept for want of room" \
+    $tag [llength $spans] $min_span $moved(M4) $moved(M6) [expr {$length_moved / double($dbu)}] $kept]
+}

@@ -58,11 +58,16 @@ repair_hold_with_scan_paths 6
 
 # Hold left at tile pins
 # repair_timing stops within its margin on a few tile inputs (RSZ-0064,
-# ing_valid into tiles 2 and 7 in the first ECO). Each such pin gets a delay
-# cell of its own, until no tile pin is within 3 ps. Where the pin's driver
-# is a buffer that drives it alone, the delay cell goes in front of that
-# buffer, which keeps the pin's edge: an HB1xp67 on ing_valid itself gave
-# 59.5 ps of transition against the tile's 50 ps bound (run 16).
+# ing_valid into tiles 2 and 7 in the first ECO), where the hold fix would
+# cost setup. Each such pin gets the least delay that brings its hold at FF
+# to 3 ps while its setup at SS keeps 2 ps, and failing that the choice with
+# the larger of the two worst slacks. The delay comes first from a slower
+# flavour of the buffer that drives the pin, then from a delay cell in front
+# of that buffer in each flavour, which keeps the pin's edge: an HB1xp67 on
+# ing_valid itself gave 59.5 ps of transition against the tile's 50 ps bound
+# (run 16). In run 18 one delay cell on each such pin left ing_valid of
+# tile 6 at -8.7 ps of setup after the threshold-voltage ECO, with 9.0 ps
+# of hold at FF.
 proc delay_cell_load {pin} {
   set net [get_nets -of_objects $pin]
   set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -76,27 +81,96 @@ proc delay_cell_load {pin} {
   return [get_pins -of_objects $inst -filter "direction == input"]
 }
 
-# Both corners' libraries hold the cell, and insert_buffer takes one.
-set delay_cell  [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+proc pin_slack_ps {pin side corner} {
+  set paths [find_timing_paths -path_delay $side -scenes $corner -to $pin]
+  if {![llength $paths]} { return 1e6 }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+proc flavour_of {master_name flavour} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> base]} { return "" }
+  set cells [get_lib_cells -quiet */$base$flavour]
+  return [expr {[llength $cells] ? [lindex $cells 0] : ""}]
+}
+
+# Candidates by rising delay: the driver's own flavour and the slower ones,
+# then the delay cell at SLVT, LVT and RVT
+proc add_hold_delay {pin index hold_margin setup_margin} {
+  set load   [delay_cell_load $pin]
+  set driver [expr {$load eq $pin ? "" : [get_cells -of_objects $load]}]
+  set trials {}
+  set best ""
+  set best_score -1e9
+
+  set driver_master ""
+  set driver_flavours {}
+  if {$driver ne ""} {
+    set driver_master [get_property $driver ref_name]
+    regexp {_(SL|L|R)$} $driver_master -> own
+    set driver_flavours [lrange {SL L R} [lsearch {SL L R} $own] end]
+  }
+  foreach flavour $driver_flavours {
+    set cell [flavour_of $driver_master $flavour]
+    if {$cell eq ""} continue
+    replace_cell $driver $cell
+    lappend trials [list driver $flavour [pin_slack_ps $pin min fast] [pin_slack_ps $pin max slow]]
+  }
+  if {$driver ne ""} { replace_cell $driver [flavour_of $driver_master [lindex $driver_flavours 0]] }
+
+  # insert_buffer appends a number to the name and returns the instance
+  set delay_cell [insert_buffer -buffer_cell [flavour_of HB1xp67_ASAP7_75t_SL SL] -load_pins $load \
+    -buffer_name tile_hold_$index -net_name tile_hold_net_$index]
+  foreach flavour {SL L R} {
+    replace_cell $delay_cell [flavour_of HB1xp67_ASAP7_75t_SL $flavour]
+    lappend trials [list cell $flavour [pin_slack_ps $pin min fast] [pin_slack_ps $pin max slow]]
+  }
+
+  foreach trial $trials {
+    lassign $trial kind flavour hold setup
+    if {$hold >= $hold_margin && $setup >= $setup_margin} {
+      set best $trial
+      break
+    }
+    set score [expr {min($hold, $setup)}]
+    if {$score > $best_score} {
+      set best $trial
+      set best_score $score
+    }
+  }
+  lassign $best kind flavour hold setup
+  if {$kind eq "driver"} {
+    remove_buffers $delay_cell
+    replace_cell $driver [flavour_of $driver_master $flavour]
+  } else {
+    replace_cell $delay_cell [flavour_of HB1xp67_ASAP7_75t_SL $flavour]
+  }
+  puts [format "eco: %s takes %s %s, hold %.1f ps at FF, setup %.1f ps at SS" \
+    [get_full_name $pin] [expr {$kind eq "driver" ? "its driver at" : "a delay cell at"}] $flavour $hold $setup]
+  return [expr {$kind eq "cell"}]
+}
+
 set delay_cells 0
+set hold_pins   0
+set handled     {}
 unset_case_analysis [get_ports scan_en]
 for {set round 0} {$round < 4} {incr round} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -slack_max 3.0 -group_path_count 1000 -endpoint_path_count 1] {
     set pin [$path pin]
-    if {[regexp {^g_tile\\?\[\d\\?\]\.u_tile/} [get_full_name $pin]]} {
+    set name [get_full_name $pin]
+    if {[regexp {^g_tile\\?\[\d\\?\]\.u_tile/} $name] && $name ni $handled} {
       lappend pins $pin
+      lappend handled $name
     }
   }
   if {![llength $pins]} break
   foreach pin $pins {
-    insert_buffer -buffer_cell $delay_cell -load_pins [delay_cell_load $pin] \
-      -buffer_name tile_hold_$delay_cells -net_name tile_hold_net_$delay_cells
-    incr delay_cells
+    incr delay_cells [add_hold_delay $pin $hold_pins 3.0 2.0]
+    incr hold_pins
   }
 }
 set_case_analysis 0 [get_ports scan_en]
-puts "eco: $delay_cells delay cells at tile pins"
+puts "eco: [llength $handled] tile pins within 3 ps of hold, $delay_cells delay cells"
 
 # ----------------------------------------------------------------------------
 # Legalization

@@ -28,6 +28,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # hops on M6 (run 18), so the hops' horizontal spans are moved to M6 in the
 # router's own segments after the route, with via stacks at their ends. The
 # timing below and the detailed router's guides then follow the new layers.
+# Long spans of the other nets left on M2 move up to M4 or M6 after them.
 global_route \
   -congestion_iterations 30 \
   -congestion_report_file $build/reports/top_congestion.rpt \
@@ -36,6 +37,7 @@ global_route \
 
 report_hop_layers top_global_route_plain
 move_hops_to_m6 top_global_route
+move_long_spans_up top_global_route
 
 estimate_parasitics -global_routing
 report_corner_timing top_global_route_raw
@@ -77,6 +79,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/top_congestion_repaired.rpt
 move_hops_to_m6 top_global_route_repaired
+move_long_spans_up top_global_route_repaired
 
 estimate_parasitics -global_routing
 

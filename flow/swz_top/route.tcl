@@ -5,6 +5,7 @@
 source flow/scripts/kit.tcl
 source flow/scripts/checks.tcl
 source flow/swz_top/corners.tcl
+source flow/swz_top/wire_layers.tcl
 
 open_top_stage 8_global_route.odb
 
@@ -48,4 +49,6 @@ foreach corner [sta::scenes] {
 report_clock_tree route
 report_corner_timing route
 report_allocator_paths route
+report_closure_paths route
+report_routed_layers route
 report_cell_mix "Routed top"
