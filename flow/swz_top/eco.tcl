@@ -60,10 +60,10 @@ repair_hold_with_scan_paths 6
 # repair_timing stops within its margin on a few tile inputs (RSZ-0064,
 # ing_valid into tiles 2 and 7 in the first ECO), where the hold fix would
 # cost setup. Each such pin gets the least delay that brings its hold at FF
-# to 3 ps while its setup at SS keeps 2 ps, failing that the least delay
-# that leaves both at 0 or more, and failing that the least that brings hold
-# to 0. Their estimates come before the wires are routed and may be 2 ps
-# off either way, in a window of 5 to 6 ps. The delay comes first from a slower
+# to 3 ps while its setup at SS keeps 2 ps, failing that the one whose
+# smaller slack is largest with both at 0 or more, and failing that the least
+# that brings hold to 0. The estimates come before the wires are routed and
+# were up to 2 ps off in run 19, in a window of 5 to 6 ps. The delay comes first from a slower
 # flavour of the buffer that drives the pin, then from a delay cell in front
 # of that buffer in each flavour, which keeps the pin's edge: an HB1xp67 on
 # ing_valid itself gave 59.5 ps of transition against the tile's 50 ps bound
@@ -125,18 +125,33 @@ proc add_hold_delay {pin index hold_margin setup_margin} {
     lappend trials [list cell $flavour [pin_slack_ps $pin min fast] [pin_slack_ps $pin max slow]]
   }
 
-  # Hold comes first, since the threshold-voltage ECO can still win setup
-  # on the paths behind the pin but never hold
+  # Hold comes first, since the threshold-voltage ECO can still speed the
+  # paths behind a pin but never slow them
   set best ""
-  foreach rule {{$hold >= $hold_margin && $setup >= $setup_margin} {$hold >= 0 && $setup >= 0} {$hold >= 0}} {
+  foreach trial $trials {
+    lassign $trial kind flavour hold setup
+    if {$hold >= $hold_margin && $setup >= $setup_margin} {
+      set best $trial
+      break
+    }
+  }
+  if {$best eq ""} {
+    set score -1e9
     foreach trial $trials {
       lassign $trial kind flavour hold setup
-      if $rule {
+      if {$hold >= 0 && $setup >= 0 && min($hold, $setup) > $score} {
+        set best $trial
+        set score [expr {min($hold, $setup)}]
+      }
+    }
+  }
+  if {$best eq ""} {
+    foreach trial $trials {
+      if {[lindex $trial 2] >= 0} {
         set best $trial
         break
       }
     }
-    if {$best ne ""} break
   }
   if {$best eq ""} {
     set best [lindex [lsort -real -decreasing -index 2 $trials] 0]
