@@ -95,34 +95,43 @@ proc flavour_of {master_name flavour} {
   return [expr {[llength $cells] ? [lindex $cells 0] : ""}]
 }
 
-# Candidates by rising delay: the driver's own flavour and the slower ones,
-# then the delay cell at SLVT, LVT and RVT
+# Candidates by rising delay: the driver in its own flavour and the slower
+# ones, then each smaller size, then the delay cell at SLVT, LVT and RVT
 proc add_hold_delay {pin index hold_margin setup_margin} {
   set load   [delay_cell_load $pin]
   set driver [expr {$load eq $pin ? "" : [get_cells -of_objects $load]}]
   set trials {}
 
+  # The driver in its own size and each smaller one, each flavour
   set driver_master ""
-  set driver_flavours {}
+  set driver_cells {}
   if {$driver ne ""} {
     set driver_master [get_property $driver ref_name]
-    regexp {_(SL|L|R)$} $driver_master -> own
-    set driver_flavours [lrange {SL L R} [lsearch {SL L R} $own] end]
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f}
+    regexp {^([A-Za-z0-9]+)_ASAP7_75t_(SL|L|R)$} $driver_master -> own_size own_flavour
+    set position [lsearch $sizes $own_size]
+    set smaller [expr {$position < 0 ? {} : [lreverse [lrange $sizes 0 [expr {$position - 1}]]]}]
+    foreach size [concat $own_size $smaller] {
+      foreach flavour [lrange {SL L R} [expr {$size eq $own_size ? [lsearch {SL L R} $own_flavour] : 0}] end] {
+        set cell [flavour_of ${size}_ASAP7_75t_SL $flavour]
+        if {$cell ne ""} { lappend driver_cells [list ${size}_$flavour $cell] }
+      }
+    }
   }
-  foreach flavour $driver_flavours {
-    set cell [flavour_of $driver_master $flavour]
-    if {$cell eq ""} continue
+  foreach entry $driver_cells {
+    lassign $entry label cell
     replace_cell $driver $cell
-    lappend trials [list driver $flavour [pin_slack_ps $pin min fast] [pin_slack_ps $pin max slow]]
+    lappend trials [list driver $label [pin_slack_ps $pin min fast] [pin_slack_ps $pin max slow] $cell]
   }
-  if {$driver ne ""} { replace_cell $driver [flavour_of $driver_master [lindex $driver_flavours 0]] }
+  if {$driver ne ""} { replace_cell $driver [lindex [get_lib_cells */$driver_master] 0] }
 
   # insert_buffer appends a number to the name and returns the instance
   set delay_cell [insert_buffer -buffer_cell [flavour_of HB1xp67_ASAP7_75t_SL SL] -load_pins $load \
     -buffer_name tile_hold_$index -net_name tile_hold_net_$index]
   foreach flavour {SL L R} {
-    replace_cell $delay_cell [flavour_of HB1xp67_ASAP7_75t_SL $flavour]
-    lappend trials [list cell $flavour [pin_slack_ps $pin min fast] [pin_slack_ps $pin max slow]]
+    set cell [flavour_of HB1xp67_ASAP7_75t_SL $flavour]
+    replace_cell $delay_cell $cell
+    lappend trials [list cell $flavour [pin_slack_ps $pin min fast] [pin_slack_ps $pin max slow] $cell]
   }
 
   # Hold comes first, since the threshold-voltage ECO can still speed the
@@ -156,15 +165,15 @@ proc add_hold_delay {pin index hold_margin setup_margin} {
   if {$best eq ""} {
     set best [lindex [lsort -real -decreasing -index 2 $trials] 0]
   }
-  lassign $best kind flavour hold setup
+  lassign $best kind flavour hold setup cell
   if {$kind eq "driver"} {
     remove_buffers $delay_cell
-    replace_cell $driver [flavour_of $driver_master $flavour]
+    replace_cell $driver $cell
   } else {
-    replace_cell $delay_cell [flavour_of HB1xp67_ASAP7_75t_SL $flavour]
+    replace_cell $delay_cell $cell
   }
   puts [format "eco: %s takes %s %s, hold %.1f ps at FF, setup %.1f ps at SS" \
-    [get_full_name $pin] [expr {$kind eq "driver" ? "its driver at" : "a delay cell at"}] $flavour $hold $setup]
+    [get_full_name $pin] [expr {$kind eq "driver" ? "its driver as" : "a delay cell at"}] $flavour $hold $setup]
   return [expr {$kind eq "cell"}]
 }
 
