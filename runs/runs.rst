@@ -232,6 +232,26 @@ Each run has a record of its own in this folder.
 | 18  | top   | f388ed1 | 18g: global     | -16.8    | -56.9       | +2.6     | 0        | not run   | 49.7%         |
 |     |       |         | route           |          |             |          |          |           |               |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 19  | top   | f388ed1 | 18g: routed ECO | -12.5    | -190.5      | +2.9     | 0        | 0 router  | 49.7%         |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 19  | top   | f388ed1 | 18g: threshold- | -8.7     | -12.1       | +3.9     | 0        | 0 router  | 49.7%         |
+|     |       |         | voltage ECO     |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 19  | top   | 3aacb27 | 19a: global     | -0.6     | -0.6        | +2.6     | 0        | not run   | 49.7%         |
+|     |       |         | route           |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 19  | top   | 3aacb27 | 19a: detailed   | -75.7    | -6069.5     | -5.3     | 0        | 0 router  | 49.7%         |
+|     |       |         | route           |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 19  | top   | 3aacb27 | 19a: first      | +2.0     | 0.0         | -0.8     | 0        | 0 router  | 49.7%         |
+|     |       |         | routed ECO and  |          |             |          |          |           |               |
+|     |       |         | threshold-      |          |             |          |          |           |               |
+|     |       |         | voltage ECO     |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 19  | top   | 0ed2cd1 | 19a: second     | -2.8     | -2.8        | +2.0     | 0        | 0 router  | 49.7%         |
+|     |       |         | routed ECO to   |          |             |          |          |           |               |
+|     |       |         | final           |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 
 Run 03 is the mutant analysis of the function checks and has no layout. Run
 10 is the schedule of `make signoff` from recorded stage times and built
@@ -254,3 +274,8 @@ scripts; 18a and 18b ran the RTL of 4c2a35f before its grant OR module,
 of its first build on the new request budget, before d34cd7b's second slew
 repair. 18f ran the margin pass at 55 ps, which f388ed1 raises to 70. The
 tile's final row is its final stage's own timing, the next its sign-off.
+
+Run 19 continues 18g's routed database through its ECOs with the scripts
+of f388ed1, and builds 19a in a scratch build folder from 18g's placement.
+19a's first ECO row ran the scripts of 3aacb27, and its second ECO and
+final stage those of 0ed2cd1, both on the same routed database.

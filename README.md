@@ -22,8 +22,9 @@ at the top (run 17).
 build folder, started on commit ea21943, whose design files are those of
 e6d74de; that commit changed only signoff/pending, before the top's
 sign-off read it. The run took 4 h 38 min on this machine (15 cores, 48
-GB). Later commits change only the run record, the documents and the
-pending rows' text.
+GB). Later commits change the allocator, the tile's request budget and
+the top's flow (runs 18 and 19, below); a figure names its run where it
+is not release 1.0's.
 
 | Level | Verdict in run 17 | Checks |
 |---|---|---|
@@ -68,10 +69,11 @@ trees, routing, routed ECO, threshold-voltage ECO, fill, GDS and hand-off
 views, and every top sign-off check but slack (run 17). `make signoff`
 runs from an empty build to its end in 4 h 38 min. Coverage runs in CI.
 
-Since release 1.0 (run 18, `runs/18_allocation_path.rst`, on the head of
-main): the allocation path was planned from the floorplan up and judged at
-global route, where section 8.6 of the specification asks for 55 ps of
-setup slack on it and on the grant selects before detailed routing starts.
+Since release 1.0 (runs 18 and 19, `runs/18_allocation_path.rst` and
+`runs/19_far_lanes.rst`): the allocation path was planned from the
+floorplan up and judged at global route, where section 8.6 of the
+specification asks for 55 ps of setup slack on it and on the grant selects
+before detailed routing starts.
 
 - The allocator's pick takes the request bits at its last gates, with every
   flip-flop term combined first; it is proved equivalent to release 1.0's
@@ -81,34 +83,46 @@ setup slack on it and on the grant selects before detailed routing starts.
   modules of their own and flattened after synthesis.
 - The 200 request and 104 grant nets run as chains of BUFx12f repeaters,
   placed before global placement at the pitch derived for M6, and their
-  hops' horizontal spans are moved to M6 in the global router's segments
-  (63% of their length; resistance-aware routing put 7% there).
+  hops' horizontal spans are moved to M6 in the global router's segments.
+  The routed database keeps 63 to 66% of their length on M6 (run 19;
+  resistance-aware routing put 7% there).
 - The tile's request outputs leave 83% of the period to the top (was
-  65%); the tile was hardened again on that budget.
-- The tile on that budget signs off on its own: SIGNOFF PASS, 28 checks,
-  setup +2.6 ps, hold +5.8 ps (run 18).
-- At global route (run 18g, commit f388ed1): allocation +70.6 ps, grant
-  selects +63.2 ps, spine lanes -16.8 ps, hold +2.6 ps at FF, no overflow,
-  against +28.1 and +9.3 ps at the first build of the restructured path.
-  That meets the 55 ps gate. Detailed routing ended with no router
-  violation; before any ECO the allocation path holds +22.7 ps and the far
-  spine lanes set the worst slack, -90.1 ps (hold -8.7 ps at FF).
+  65%); the tile was hardened again on that budget and signs off on its
+  own: SIGNOFF PASS, 28 checks, setup +2.6 ps, hold +5.8 ps (run 18).
+- Run 18g (commit f388ed1) met the gate (allocation +70.6 ps, grant
+  selects +63.2 ps). Through its routed and threshold-voltage ECOs it
+  reached -8.7 ps, missed only on ing_valid of tiles 6 and 2, where the
+  routed ECO's hold delay cells cost setup (run 19, section 1).
+- The far spine lanes ran spans of up to 91 um on M2. The global route
+  stage now moves every M2 span of 20 um or more up to M4 or M6 where the
+  routing cells have room (specification, section 7.4): lanes at global
+  route -16.8 to -0.6 ps, lane wire on M2 625,700 to 251,600 um in the
+  routed database (build 19a, commit 3aacb27).
+- The routed ECO gives each tile pin short of hold the delay that keeps
+  its setup, hold first (commit 0ed2cd1). Build 19a's final top on
+  that commit: setup -2.8 ps on one endpoint (ing7_valid into tile 7's
+  ing_valid), every other endpoint +2.0 ps or more (allocation +14.2 ps,
+  grant selects +58.3 ps, lanes +2.1 ps), hold +2.0 ps at FF. Flat timing
+  of that top: func at SS +5.6 ps, func at FF hold -1.3 ps (ing2_valid
+  into tile 2), shift passes.
+- Head (4f1f33f) lets the routed ECO also take a smaller size of the
+  pin's driving buffer, which reads +1.4 ps of hold and +1.1 ps of setup
+  on tile 7's ing_valid before routing. It has not run through routing.
 
-The top on these changes has not been through its routed ECO or signed
-off: the figures in the tables above and below are release 1.0's unless
-they name run 18.
+SIGNOFF_19A_LINE
 
 Open:
 
-- Top setup in mode func at SS: -17.6 ps at release 1.0's sign-off and
-  -16.4 ps flat (run 17). The current design meets the global route gate
-  (run 18g); its routed ECO, final stages and sign-off have not run, and
-  the lanes (-16.8 ps) and hold at FF are left to the routed ECO as
-  before. Release 1.1 needs one `make signoff` from an empty build on the
-  current head.
+- The top is not signed off. Its best figures are build 19a's (commit
+  0ed2cd1): setup -2.8 ps on tile 7's ing_valid by the flow's own timing,
+  and hold -1.3 ps at FF on tile 2's ing_valid when timed flat. Both lie
+  on the ingress valid inputs, whose window between hold at FF and setup
+  at SS is 5 to 6 ps, narrower than the steps of the delays that the ECO
+  can add; the allocation path and the far lanes hold. Release 1.1 needs
+  one `make signoff` from an empty build on the head.
 - The reserve of the plan (a second copy of the tile's request registers
-  at the end of its inner edge that faces the spine's middle) is not built;
-  it changes the tile's interface and would need its own review.
+  at the end of its inner edge that faces the spine's middle) is not built,
+  since the allocation path holds +14.2 ps at the final top without it.
 - `signoff run --release` has not been run, since slack stands in
   signoff/pending, and release 1.1 has not been made.
 
@@ -132,8 +146,8 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +2.8 ps at sign-off (run 17), +2.6 ps on the new request budget (run 18); top -17.6 ps at sign-off, 8 endpoints, TNS -58.1 ps, and -16.4 ps flat, on the allocation path (run 17); -41.9 ps on the old RTL (run 14), -92.1 ps in run 09. Current design at global route only: allocation +70.6 ps, grant selects +63.2 ps, lanes -16.8 ps (run 18g) | runs 17, 18 | met at the tile, open at the top |
-| Hold at SS and FF | 0 ps | tile +6.0 ps, top +0.9 ps at sign-off, +4.9 ps flat (run 17) | run 17 | met |
+| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +2.8 ps at sign-off (run 17), +2.6 ps on the new request budget (run 18); top -17.6 ps at sign-off on the allocation path (run 17, release 1.0); build 19a's final top -2.8 ps on one endpoint (tile 7's ing_valid), allocation +14.2 ps, lanes +2.1 ps; flat +5.6 ps (run 19) | runs 17, 18, 19 | met at the tile, open at the top |
+| Hold at SS and FF | 0 ps | tile +6.0 ps, top +0.9 ps at sign-off, +4.9 ps flat (run 17); build 19a's final top +2.0 ps, flat -1.3 ps on tile 2's ing_valid (run 19) | runs 17, 19 | met in release 1.0, open flat in run 19 |
 | Uncertainty and derates | 25 ps setup, 8 ps hold, 5% | in every SDC and stage; sign-off's sdc check passes at both levels | flow/constraints, run 14 | met |
 | Port budgets | ing 440, egr 400, crd 360 ps, ring 4 ns | both levels' budgets pass sign-off's sdc and constrained checks (run 17) | run 17 | met |
 | Tile input transitions | 100 ps lanes and scan_en, 50 ps others (section 8.5) | tile signed off at them, views hold them as max_transition (run 11); the top meets them at every tile pin, sign-off's electrical check passes 13 of 13 (run 17) | runs 11, 17 | met |
