@@ -241,7 +241,32 @@ ECO's 3 ps hold margin at tile pins is smaller than that loss where the
 window leaves no more. SLVT share 4.7% of 73,250 cells (`make
 vt-share-top`).
 
-SIGNOFF_19A_BLOCK
+`signoff run signoff/swz_top.toml -j 12` on 19a's final top, from a
+scratch checkout of 0ed2cd1 whose build folder held 19a's top and run 18's
+tile (1 h 33 min; lock not applicable there):
+
+.. code-block:: text
+
+   SIGNOFF FAIL swz_top (not signed off): 26 passed; failed: clocks,
+   record; open: slack; not applicable: lock, frozen, antenna, rebuilt,
+   faults
+
+   OPEN  slack   setup/func/SS -2.769 ps, ing7_valid to
+                 g_tile[7].u_tile/ing_valid; 1 of 29054 endpoints
+   FAIL  clocks  slew/func/TT and shift/TT 73.549 ps (at most 60),
+                 u_reset_ctrl.u_ring_sync.sync_out/CLK; 2 of 3921 pins
+   FAIL  record  synth_cells 15420, recorded as 13655
+
+   setup_slack_ns=-0.002769 hold_slack_ns=0.001 cell_area_um2=10809
+   wire_length_um=2.9921e+06 power_mw=56.46
+
+Sign-off agrees with the flow's own slack. The clock slew on two reset
+synchronizer flops at TT is new in 19a and was not diagnosed in this run.
+runs/signoff.csv holds release 1.0's figures, and the restructured
+allocator synthesizes to 15,420 cells, so the record check fails until a
+release run records the new figures. drc, lvs, electrical, ir, routing,
+mutants (survivor 22, a slice pick's counted bit) and every other check
+pass.
 
 8 Not run and next
 ==================

@@ -109,7 +109,14 @@ before detailed routing starts.
   pin's driving buffer, which reads +1.4 ps of hold and +1.1 ps of setup
   on tile 7's ing_valid before routing. It has not run through routing.
 
-SIGNOFF_19A_LINE
+`signoff run signoff/swz_top.toml -j 12` on build 19a's final top (commit
+0ed2cd1, 1 h 33 min): SIGNOFF FAIL swz_top (not signed off), 26 passed;
+open: slack (setup -2.769 ps on ing7_valid, 1 of 29,054 endpoints; hold
++1.0 ps); failed: clocks (slew 73.5 ps against 60 at TT on two flops of
+the reset synchronizers on ring_clk) and record (synth_cells 15,420
+against release 1.0's 13,655 in runs/signoff.csv, changed by the
+allocator's restructure). drc, lvs, electrical, ir and the other checks
+pass.
 
 Open:
 
