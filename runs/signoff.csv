@@ -30,6 +30,6 @@ swz_top,max_delays_ns,0.8889
 swz_top,period_ns,0.8889
 swz_top,power_mw,56.5103
 swz_top,setup_slack_ns,-0.016732
-swz_top,synth_cells,13655
+swz_top,synth_cells,15420
 swz_top,timed_endpoints,74140
 swz_top,wire_length_um,2.96691e+06
