@@ -52,6 +52,73 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
+# Clock pin slew on ring_clk
+# Sign-off bounds the slew at each register's clock pin by 60 ps at TT.
+# The ring_clk tree has few sinks and long leaf nets: the clock tree stage
+# of run 20 estimated 56.5 and 54.5 ps at TT (61.8 and 60.4 ps at SS) at the
+# two flops of the ring reset synchronizer, and build 19a's sign-off read
+# 73.5 ps at TT there on the routed wires. Each ring_clk register whose
+# clock pin reads over 50 ps on the routed parasitics gets a BUFx4 beside
+# it, one for the pins of a leaf net within a 20 um square. ring_clk runs at
+# 10 ns, so the buffer's delay matters only to hold, which the repair below
+# sees. The registers on clk are only reported: a buffer there would move
+# the clock of the timed paths, and none of them failed at TT in 19a.
+proc ring_clock_slew_buffers {limit} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set square [expr {20 * [$block getDbUnitsPerMicron]}]
+  set groups [dict create]
+  set worst [dict create clk 0.0 ring_clk 0.0]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set clocks [get_full_name [get_property $pin clocks]]
+    if {[llength $clocks] != 1} continue
+    set slew [get_property $pin slew_max]
+    if {[dict exists $worst $clocks] && $slew > [dict get $worst $clocks]} {
+      dict set worst $clocks $slew
+    }
+    if {$clocks ne "ring_clk" || $slew <= $limit} continue
+    set box [$iterm getBBox]
+    dict lappend groups [list [[$iterm getNet] getName] [expr {[$box xMin] / $square}] [expr {[$box yMin] / $square}]] \
+      [list $iterm $slew]
+  }
+  set index 0
+  dict for {group members} $groups {
+    set source [$block findNet [lindex $group 0]]
+    set x 0
+    set y 0
+    foreach member $members {
+      set box [[lindex $member 0] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set buffer [odb::dbInst_create $block $master ring_clk_slew_buffer_$index]
+    set net    [odb::dbNet_create $block ring_clk_slew_$index]
+    $net setSigType CLOCK
+    foreach member $members {
+      lassign $member iterm slew
+      $iterm disconnect
+      $iterm connect $net
+      puts [format "eco: %s/CLK at %.1f ps on %s takes ring_clk_slew_buffer_%d" \
+        [[$iterm getInst] getName] $slew [$source getName] $index]
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts [format "eco: worst register clock pin slew, clk %.1f ps, ring_clk %.1f ps; %d ring_clk buffers" \
+    [dict get $worst clk] [dict get $worst ring_clk] $index]
+}
+ring_clock_slew_buffers 50.0
+
 repair_design_with_scan_enable -slew_margin 10
 repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffer_removal
 repair_hold_with_scan_paths 6
