@@ -813,6 +813,16 @@ max_transition, which the top's repair holds. A view has one scalar constraint
 for each input arc, so setup and recovery are written at the bound and hold
 and removal with an ideal edge, where each is largest.
 
+The clock pins take no bound of this table. The top drives each tile's clk
+and ring_clk pin from a BUFx8 of its own beside the pin, which gives clk an
+edge of about 22.5 ps at SS, 15.7 ps at TT and 12.6 ps at FF, and ring_clk
+18.8, 13.4 and 10.8 ps, within about 1 ps over the eight tiles. The tile's
+clock tree latency grows with that edge, by about 0.3 ps for each ps, and its
+views carry that latency in their checks, so each view is written at the
+edge of its corner. A view written with an ideal clock edge reads hold 3.3 ps
+better at FF and setup about 7 ps worse at SS than the tile timed flat in the
+top.
+
 8.6 Allocator wires
 ~~~~~~~~~~~~~~~~~~~
 
