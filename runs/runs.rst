@@ -252,6 +252,37 @@ Each run has a record of its own in this folder.
 |     |       |         | routed ECO to   |          |             |          |          |           |               |
 |     |       |         | final           |          |             |          |          |           |               |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 20  | tile  | cf9c31d | sign-off, make  | +2.6     | 0.0         | +5.8     | not run  | 0 judged  | 53.9% of      |
+|     |       |         | signoff from an |          |             |          |          |           | 155.5 x 51.8  |
+|     |       |         | empty build,    |          |             |          |          |           | um            |
+|     |       |         | SIGNOFF PASS    |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 20  | top   | cf9c31d | global route    | -0.6     | -0.6        | +2.6     | 0        | not run   | 49.7%         |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 20  | top   | cf9c31d | detailed route  | -75.7    | -6069.5     | -5.3     | 0        | 0 router  | 49.7%         |
+|     |       |         |                 |          |             |          |          | markers   |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 20  | top   | cf9c31d | routed ECO,     | -28.9    | -363.8      | +1.6     | 0        | 0 router  | 49.7%         |
+|     |       |         | ring_clk        |          |             |          |          | markers   |               |
+|     |       |         | buffers         |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 20  | top   | cf9c31d | threshold-      | +1.0     | 0.0         | +1.2     | 0        | no wire   | 73,251 cells, |
+|     |       |         | voltage ECO and |          |             |          |          | changed   | 4.6% SLVT     |
+|     |       |         | final           |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 20  | top   | cf9c31d | flat timing     | +5.6     | 0.0         | -0.3     | not run  | not run   | 49.7%         |
+|     |       |         |                 | flat     | flat        | flat     |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 20  | top   | cf9c31d | sign-off,       | +1.0     | 0.0         | +1.2     | not run  | drc pass, | 49.7% of      |
+|     |       |         | SIGNOFF FAIL,       |          |             |          |          | routing   | 640.2 x 239.8 |
+|     |       |         | 28 passed, only      |          |             |          |          | pass      | um            |
+|     |       |         | pending rows      |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 21  | top   | 7b8cbcb | global route,   | +0.2     | 0.0         | -4.6     | 0        | not run   | 49.8%         |
+|     |       |         | views at the    |          |             |          |          |           |               |
+|     |       |         | delivered clock |          |             |          |          |           |               |
+|     |       |         | edge            |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 
 Run 03 is the mutant analysis of the function checks and has no layout. Run
 10 is the schedule of `make signoff` from recorded stage times and built
@@ -279,3 +310,9 @@ Run 19 continues 18g's routed database through its ECOs with the scripts
 of f388ed1, and builds 19a in a scratch build folder from 18g's placement.
 19a's first ECO row ran the scripts of 3aacb27, and its second ECO and
 final stage those of 0ed2cd1, both on the same routed database.
+
+Run 20 is one `make signoff` from an empty build started on commit
+bfee9f6; every project file that its stages read equals commit cf9c31d's
+(its record, section 1), and its top sign-off read the pending list of
+56d1c22. Run 21 builds the top to global route in a scratch build folder on
+run 20's tile, with the tile's views written by commit 7b8cbcb.

@@ -23,7 +23,7 @@ build folder, started on commit ea21943, whose design files are those of
 e6d74de; that commit changed only signoff/pending, before the top's
 sign-off read it. The run took 4 h 38 min on this machine (15 cores, 48
 GB). Later commits change the allocator, the tile's request budget and
-the top's flow (runs 18 and 19, below); a figure names its run where it
+the top's flow (runs 18 to 21, below); a figure names its run where it
 is not release 1.0's.
 
 | Level | Verdict in run 17 | Checks |
@@ -105,43 +105,64 @@ before detailed routing starts.
   grant selects +58.3 ps, lanes +2.1 ps), hold +2.0 ps at FF. Flat timing
   of that top: func at SS +5.6 ps, func at FF hold -1.3 ps (ing2_valid
   into tile 2), shift passes.
-- Head (4f1f33f) lets the routed ECO also take a smaller size of the
-  pin's driving buffer, which reads +1.4 ps of hold and +1.1 ps of setup
-  on tile 7's ing_valid before routing. It has not run through routing.
+- The routed ECO may also take a smaller size of the pin's driving buffer
+  (commit 4f1f33f), and gives each ring_clk register whose clock pin reads
+  over 50 ps a BUFx4 of its own (commit cf9c31d; build 19a's sign-off read
+  73.5 ps at TT on the ring reset synchronizer, against 60).
 
-`signoff run signoff/swz_top.toml -j 12` on build 19a's final top (commit
-0ed2cd1, 1 h 33 min): SIGNOFF FAIL swz_top (not signed off), 26 passed;
-open: slack (setup -2.769 ps on ing7_valid, 1 of 29,054 endpoints; hold
-+1.0 ps); failed: clocks (slew 73.5 ps against 60 at TT on two flops of
-the reset synchronizers on ring_clk) and record (synth_cells 15,420
-against release 1.0's 13,655 in runs/signoff.csv, changed by the
-allocator's restructure). drc, lvs, electrical, ir and the other checks
-pass.
+**Run 20** (`runs/20_empty_build_clock_edge.rst`) is one `make signoff`
+from an empty build on this machine, started on bfee9f6; every project
+file that its stages read equals commit cf9c31d's, and its top sign-off
+read the pending list of 56d1c22. It took 4 h 58 min.
+
+| Level | Verdict in run 20 | Checks |
+|---|---|---|
+| swz_tile | **SIGNOFF PASS** | 28 passed; setup +2.6 ps at SS, hold +5.8 ps |
+| swz_top | **SIGNOFF FAIL, not signed off** | 28 passed; slack and clocks fail only on their pending rows, which the run read when it started: every timing item passes, setup +1.0 ps at SS, hold +1.2 ps, clock slew at TT within 60 ps |
+
+- The top closes in the flow's timing and at sign-off: setup +1.0 ps
+  (ing7_valid into tile 7), hold +1.2 ps at FF; allocation +13.9 ps, grant
+  selects +58.5 ps, lanes +2.1 ps; 73,251 cells, 4.6% SLVT. Every clock
+  pin is within 60 ps at TT (57.8 ps at most).
+- Own checks: reset simulation, scan shift (8 tile and 69 top chains), SLVT share (tile 6.6%, top 4.6%), tile utilization, channels, final targets of both levels and the IR maps (2.099% added, limit 3%) pass; flat timing fails (below).
+- Flat timing misses hold at FF by 0.3 ps on tile 7's ing_valid, where
+  the top's own timing reads +1.2 ps. The tile's views were written with
+  an ideal edge at the tile's clock pin, while the top delivers 12 to 13
+  ps at FF and 22 to 23 ps at SS; the tile's clock tree is then 3.3 ps
+  later at FF and about 7 ps later at SS than its views say, so the top
+  reads hold too well and setup too badly (flat setup of the same pins is
+  9 to 13 ps better).
+- Head (commit 7b8cbcb) writes each tile view at the clock edge that the
+  top delivers at its corner (specification, section 8.5). Run 21 built
+  the top on those views to global route only (allocation +70.7 ps,
+  grant selects +69.6 ps, lanes +0.2 ps, no overflow; hold of the ingress
+  valid bits of tiles 4, 5, 0 and 1 left to the routed ECO at -3 to -4.6
+  ps, with 8.8 to 9.8 ps of setup). It was not routed.
 
 Open:
 
-- The top is not signed off. Its best figures are build 19a's (commit
-  0ed2cd1): setup -2.8 ps on tile 7's ing_valid by the flow's own timing,
-  and hold -1.3 ps at FF on tile 2's ing_valid when timed flat. Both lie
-  on the ingress valid inputs, whose window between hold at FF and setup
-  at SS is 5 to 6 ps, narrower than the steps of the delays that the ECO
-  can add; the allocation path and the far lanes hold. Release 1.1 needs
-  one `make signoff` from an empty build on the head.
+- Release 1.1 is not made. Run 20's top fails flat timing by 0.3 ps
+  (above), and its top sign-off fails on the two pending rows that the run read at its start (commit 74573ec removed them). One `make signoff` from an empty build on the
+  head, whose views carry the delivered clock edge, is the next step.
+- The views' clock edges are figures of run 20's clock tree (clk 22.5,
+  15.7 and 12.6 ps at SS, TT and FF). No check compares them with the
+  edge that a later build delivers; flat timing is what would show a
+  drift.
 - The reserve of the plan (a second copy of the tile's request registers
   at the end of its inner edge that faces the spine's middle) is not built,
-  since the allocation path holds +14.2 ps at the final top without it.
-- `signoff run --release` has not been run, since slack stands in
-  signoff/pending, and release 1.1 has not been made.
+  since the allocation path holds +13.9 ps at the final top without it.
+- `signoff run --release` has not been run, and release 1.1 has not been
+  made.
 
 Known weaknesses of the bench: top mutant 110 survives the top's mutants
 check (run 03). It marks idle ring words valid between frames inside the
 ring, which is equivalent at the top's ports, and the sign-off command lets
 no bench reach inside the design. On the restructured allocator (run 18)
-the draw holds mutant 21 instead, which survives: a slice pick's requested
+the draw held mutant 21, which survives: a slice pick's requested
 flag ignoring tile 7, so a lone credit deny of tile 7 sets no reservation.
 That changes only which cluster a slice serves next, an order that is free
 at the ports, and the locked top bench cannot see it; the slice pick's unit
-bench catches it and runs in CI, but does not count for sign-off. The tile's configuration has an extra
+bench catches it and runs in CI, but does not count for sign-off. The draws of runs 19 and 20 leave survivor 22 instead (a slice pick's counted bit stuck at 0), and the mutants check passes. The tile's configuration has an extra
 bench with the tile alone, which checks the ring rules at its ports and
 catches tile mutant 102 (the configuration's error flag reloaded in every
 cycle of an access). At a release only the design's own bench counts, and
@@ -153,8 +174,8 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +2.8 ps at sign-off (run 17), +2.6 ps on the new request budget (run 18); top -17.6 ps at sign-off on the allocation path (run 17, release 1.0); build 19a's final top -2.8 ps on one endpoint (tile 7's ing_valid), allocation +14.2 ps, lanes +2.1 ps; flat +5.6 ps (run 19) | runs 17, 18, 19 | met at the tile, open at the top |
-| Hold at SS and FF | 0 ps | tile +6.0 ps, top +0.9 ps at sign-off, +4.9 ps flat (run 17); build 19a's final top +2.0 ps, flat -1.3 ps on tile 2's ing_valid (run 19) | runs 17, 19 | met in release 1.0, open flat in run 19 |
+| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +2.8 ps at sign-off (run 17), +2.6 ps (runs 18, 20); top -17.6 ps at sign-off (run 17, release 1.0); run 20's top +1.0 ps at sign-off (every setup item passes; the check failed only on its stale pending row), allocation +13.9 ps, lanes +2.1 ps; flat +5.6 ps (run 20) | runs 17, 18, 20 | met at the tile; met at the top in run 20, not yet in a release |
+| Hold at SS and FF | 0 ps | tile +6.0 ps, top +0.9 ps at sign-off, +4.9 ps flat (run 17); run 20: tile +5.8 ps, top +1.2 ps at sign-off, flat -0.3 ps at FF on tile 7's ing_valid | runs 17, 20 | met in release 1.0; open flat in run 20 |
 | Uncertainty and derates | 25 ps setup, 8 ps hold, 5% | in every SDC and stage; sign-off's sdc check passes at both levels | flow/constraints, run 14 | met |
 | Port budgets | ing 440, egr 400, crd 360 ps, ring 4 ns | both levels' budgets pass sign-off's sdc and constrained checks (run 17) | run 17 | met |
 | Tile input transitions | 100 ps lanes and scan_en, 50 ps others (section 8.5) | tile signed off at them, views hold them as max_transition (run 11); the top meets them at every tile pin, sign-off's electrical check passes 13 of 13 (run 17) | runs 11, 17 | met |
@@ -164,13 +185,13 @@ so the eight-tile bound on the wait for a grant rests on the bench.
 | Channels between tiles | at most 10 um, no cells | 4.32 um with keep-outs, no cells, on the final top | runs 06, 09, channel check | met |
 | Tile layers | M1 to M6 | routed on M1 to M6, sign-off routing check passes | run 11 | met |
 | Top layers | M1 to M7, M8 and M9 power | routed on M2 to M7, grid M7 to M9; sign-off's routing check passes 6 of 6, no marker, short, open or pin outside the die (run 17) | runs 12, 17 | met |
-| SLVT share | at most 25% per level | tile 6.4%, top 5.3% (run 17) | vt-share check, run 17 | met |
+| SLVT share | at most 25% per level | tile 6.4%, top 5.3% (run 17); tile 6.6%, top 4.6% (run 20) | vt-share check, runs 17, 20 | met |
 | Scan | full scan, chains of at most 1,000 | tile 7 chains of 801 on clk, 1 of 52 on ring_clk; top 4 of 961 on clk, 1 of 77 on ring_clk; shift simulation passes all 8 tile and 69 top chains (run 17) | scan-shift and target checks, run 17 | met |
-| Static IR drop | 3% at 1.25 x peak (tile 0.6%, top 1.8% at peak) | tile 0.199% and top 1.903% (VDD) at 1.25 x peak, 2.103% added, by the IR maps; sign-off's ir check passes at both levels (run 17); run 09's grid gave top VSS 4.703% | runs 09, 17 | met |
+| Static IR drop | 3% at 1.25 x peak (tile 0.6%, top 1.8% at peak) | tile 0.199% and top 1.903% (VDD) at 1.25 x peak, 2.103% added (run 17); tile 0.231% (VSS) and top 1.868% (VDD), 2.099% added (run 20); sign-off's ir check passes at both levels; run 09's grid gave top VSS 4.703% | runs 09, 17, 20 | met |
 | Placed instances | about 26,000 per tile, 12,500 top | tile 25,843, top 74,766 final, 61,594 of them buffers (run 17) | run 17 | recorded |
 | Mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20 on the restructured allocator (run 18); tile 100% and 100% with its ring bench, 95% by its own bench alone | runs 11, 18 | met, 1 survivor at the top listed |
 | Coverage | 90% lines and branches | top 98.9% and 97.5%, tile 99.1% and 98.0% | signoff coverage | met |
-| Sign-off | SIGNOFF PASS at both levels in one run | one `make signoff` from an empty build (run 17): tile SIGNOFF PASS (28 checks); top SIGNOFF OPEN, 29 passed, slack open on its pending row | run 17 | open |
+| Sign-off | SIGNOFF PASS at both levels in one run | one `make signoff` from an empty build: run 17, tile SIGNOFF PASS, top SIGNOFF OPEN (slack); run 20, tile SIGNOFF PASS, top SIGNOFF FAIL with 28 checks passed and slack and clocks failing only on pending rows read at the run's start; flat timing -0.3 ps | runs 17, 20 | open |
 
 ## Using it
 
