@@ -274,9 +274,9 @@ Each run has a record of its own in this folder.
 |     |       |         |                 | flat     | flat        | flat     |          |           |               |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 | 20  | top   | cf9c31d | sign-off,       | +1.0     | 0.0         | +1.2     | not run  | drc pass, | 49.7% of      |
-|     |       |         | SIGNOFF FAIL,       |          |             |          |          | routing   | 640.2 x 239.8 |
-|     |       |         | 28 passed, only      |          |             |          |          | pass      | um            |
-|     |       |         | pending rows      |          |             |          |          |           |               |
+|     |       |         | SIGNOFF FAIL,   |          |             |          |          | routing   | 640.2 x 239.8 |
+|     |       |         | 28 passed, only |          |             |          |          | pass      | um            |
+|     |       |         | pending rows    |          |             |          |          |           |               |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 | 21  | top   | 7b8cbcb | global route,   | +0.2     | 0.0         | -4.6     | 0        | not run   | 49.8%         |
 |     |       |         | views at the    |          |             |          |          |           |               |
