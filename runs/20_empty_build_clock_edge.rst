@@ -290,8 +290,15 @@ run from a clean clone (17 min).
 9 Not run and next
 ==================
 
-Not run: `make handoff` and `make handoff-read` on this build;
-`signoff run --release`; run 21's detailed route, ECOs and sign-off; a
+`make handoff` and `make handoff-read` ran on this build from 07:53 in a
+checkout of cf9c31d (the build's own commit, so no stage was redone): 24
+views and the manifest in build/handoff, the IR maps among them. The read
+gave handoff_read: PASS (ports of the tile 4,035 and of the top 10,796 agree
+in netlist, LEF and Liberty at SS, TT and FF; 73,259 instances of 129
+masters link: 73,251 kit cells, L 45,059, R 24,803, SL 3,389, and 8
+swz_tile; outlines 155.520 x 51.840 um and 640.224 x 239.760 um).
+
+Not run: `signoff run --release`; run 21's detailed route, ECOs and sign-off; a
 second whole sign-off of run 20's top with the corrected pending list,
 which would not have made a release, since flat timing fails.
 

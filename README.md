@@ -124,7 +124,7 @@ read the pending list of 56d1c22. It took 4 h 58 min.
   (ing7_valid into tile 7), hold +1.2 ps at FF; allocation +13.9 ps, grant
   selects +58.5 ps, lanes +2.1 ps; 73,251 cells, 4.6% SLVT. Every clock
   pin is within 60 ps at TT (57.8 ps at most).
-- Own checks: reset simulation, scan shift (8 tile and 69 top chains), SLVT share (tile 6.6%, top 4.6%), tile utilization, channels, final targets of both levels and the IR maps (2.099% added, limit 3%) pass; flat timing fails (below).
+- Own checks: reset simulation, scan shift (8 tile and 69 top chains), SLVT share (tile 6.6%, top 4.6%), tile utilization, channels, final targets of both levels and the IR maps (2.099% added, limit 3%) pass; flat timing fails (below). `make handoff` and `make handoff-read` on run 20's build: 24 views with the IR maps, handoff_read: PASS.
 - Flat timing misses hold at FF by 0.3 ps on tile 7's ing_valid, where
   the top's own timing reads +1.2 ps. The tile's views were written with
   an ideal edge at the tile's clock pin, while the top delivers 12 to 13
