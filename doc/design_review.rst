@@ -71,11 +71,12 @@ those of the Specification, section 12.2.
 |      | change of N lost the     |           | map changes only through   |                  |
 |      | request in S2.           |           | map_valid.                 |                  |
 +------+--------------------------+-----------+----------------------------+------------------+
-| R7   | The core domain enters   | minor     | ring_req_ready falls       | core_reset run   |
-|      | reset about 4 ns after   |           | within three ring_clk      |                  |
-|      | rst_n falls, but the     |           | cycles of a core reset     |                  |
-|      | ring master sees it only |           | starting and rises within  |                  |
-|      | 20 to 30 ns later.       |           | three after it ends.       |                  |
+| R7   | The core domain enters   | minor     | ring_req_ready follows the | core_reset run   |
+|      | reset about 4 ns after   |           | core reset by up to three  |                  |
+|      | rst_n falls, but the     |           | ring_clk cycles, as the    |                  |
+|      | ring master sees it only |           | Port and Register          |                  |
+|      | 20 to 30 ns later.       |           | Interface, section 8.6,    |                  |
+|      |                          |           | gives.                     |                  |
 +------+--------------------------+-----------+----------------------------+------------------+
 | R8   | The 24-bit masks did not | minor     | Each mask is split into a  | ring run         |
 |      | fit a 16-bit ring        |           | lo and a hi register.      |                  |

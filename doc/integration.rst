@@ -242,9 +242,11 @@ pair, which is the VSS strap.
 +--------+--------+------------+--------------------------+--------+----------+---------+----------+
 | top    | M5     | vertical   | VSS and VDD pairs        | 0.120  | 0.072    | 5.400   | 2.700    |
 +--------+--------+------------+--------------------------+--------+----------+---------+----------+
-| top    | M6     | horizontal | pairs, one at the middle | 0.288  | 0.096    | 5.400   | set by   |
-|        |        |            | of each port strip       |        |          |         | the      |
-|        |        |            |                          |        |          |         | strips   |
+| top    | M6     | horizontal | pairs at 5.4 um pitch    | 0.288  | 0.096    | 5.400   | set by   |
+|        |        |            | over the core outside    |        |          |         | the      |
+|        |        |            | the tiles, one centred   |        |          |         | strips   |
+|        |        |            | in each port-buffer      |        |          |         |          |
+|        |        |            | strip                    |        |          |         |          |
 +--------+--------+------------+--------------------------+--------+----------+---------+----------+
 | top    | M7     | vertical   | pairs, over the tiles    | 0.544  | 0.320    | 10.800  | 5.400    |
 |        |        |            | too, joined to the       |        |          |         |          |
@@ -492,7 +494,8 @@ Every L2 slice must be reset on every cold reset, so that no slice holds a
 sector or owes a credit when the credit counters are refilled to 16. A slice
 must never be reset outside a cold reset, because the credits of the sectors
 that it drops would be lost. Any overlap of the two resets is a cold reset and
-must last at least 8 ring_clk cycles.
+must last at least 8 ring_clk cycles. A core reset must not begin within three
+ring_clk cycles after ring_rst_n rises (the Interface, section 8.5).
 
 The RTL fixes the counts of the table, which the Interface, section 11, gives
 in full. A release can be taken one cycle later in silicon, because the
@@ -518,10 +521,10 @@ alone shows when a port accepts.
 A core reset alone keeps the map and the credit counters, which go on counting
 returns during it, and the slices keep running through it. It discards the
 requests in flight that have not reached an egress port, and the clusters must
-treat them as lost. ring_req_ready falls within three ring_clk cycles of the
-core reset reaching the tiles and rises within three after it ends. A ring
-reset alone loses the register access in flight, which software repeats or
-reads back. The Interface, section 8, gives the behaviour of each reset.
+treat them as lost. ring_req_ready follows the core reset as the Interface,
+section 8.6, gives. A ring reset alone loses the register access in flight,
+which software repeats or reads back. The Interface, section 8, gives the
+behaviour of each reset.
 
 -----------------
 8 Map programming
@@ -540,9 +543,10 @@ The register of tile t is at ring_req_addr = t x 0x1000 + register, and node 8
 (0x8000 to 0x8019) holds the top's credit counters and credit errors. The
 partitions register of tile 3, for example, is at 0x3001. One access is in
 flight at a time. A tile register answers within 18 ring_clk cycles of the
-transfer and a node 8 register within 4, and the master answers an access that
-it refuses 1 cycle after the transfer. The registers and the sequence for a
-change of map at run time are given in the Interface, sections 6 and 10.9.
+transfer and node 8 within 4, errors included. The master answers an access to
+nodes 9 to 15, or with address bits 11 to 9 not zero, 1 cycle after the
+transfer. The registers and the sequence for a change of map at run time are
+given in the Interface, sections 6 and 10.9.
 
 ----------------
 9 Floor-sweeping

@@ -146,6 +146,10 @@ ring_rst  in   1      ring reset on ring_clk, synchronous, active high
 tile_id   in   3      tile number, static
 ========  ===  =====  ================================================
 
+The top drives cold_rst only while core_rst is high, and ring_rst from at most
+one ring_clk cycle after cold_rst rises until after it falls. The tile takes no
+other combination.
+
 3.2 Scan
 ~~~~~~~~
 
@@ -268,8 +272,11 @@ depend on ing_valid. ing_valid may rise or fall in any cycle and need not stay
 high until a transfer. The other ingress fields are sampled only on a transfer.
 
 ing_ready is low while map_valid is 0, while the queue cannot take another
-entry, and around a core reset (section 8.2). A cluster can transfer a request
-in each cycle while its requests are granted without a deny.
+entry, and around a core reset (section 8.2). In every other cycle ing_ready is
+high: in cycle k it is high when map_valid was 1 in cycle k-1 and the queue
+holds fewer than QUEUE_DEPTH entries (Specification, section 3.3) in cycle k. A
+cluster can transfer a request in each cycle while its requests are granted
+without a deny.
 
 4.2 Egress
 ~~~~~~~~~~
@@ -346,15 +353,17 @@ cycle. The response is a one-cycle pulse of ring_rsp_valid with ring_rsp_rdata
 and ring_rsp_error, and has no ready.
 
 Only one access is in flight. ring_req_ready is low from the cycle after a
-transfer until the cycle after the response, so the next access can transfer in
-the cycle after the response at the earliest. ring_req_ready is also low during
-a ring reset and around a core reset (section 8.6).
+transfer through the cycle of the response, and high again in the cycle after
+it. After a node 8 access it stays low for two more cycles, while the top's
+acknowledge falls. ring_req_ready is also low during a ring reset and around a
+core reset (section 8.6).
 
 The response follows the transfer within t_rsp_tile ring_clk cycles for a tile
-register, within t_rsp_top for a register of node 8 and within t_rsp_err for an
-error that the master answers. The bound for tile registers is the same for
-every tile, because the request frame and the response frame together pass
-seven forwarding stages whatever the node.
+register, within t_rsp_top for an access to node 8, errors included, and within
+t_rsp_err for an access to nodes 9 to 15 or with address bits 11 to 9 not zero.
+The bound for tile registers is the same for every tile, because the request
+frame and the response frame together pass seven forwarding stages whatever the
+node.
 
 4.7 Ring hops, at the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,7 +483,7 @@ map_valid is 1. The bits of status are listed in the table.
 Bits  Name     Access  Meaning
 ====  =======  ======  ===========================================================
 0     idle     RO      queue, S1 to S4, B, P and skid entry empty, no egress valid
-1     refused  W1C     sticky, set by every refused write to this tile
+1     refused  W1C     sticky, set by every write that the tile answers with an error
 3:2            RO      0
 7:4   level    RO      entries held in the ingress queue
 15:8           RO      0
@@ -486,7 +495,8 @@ reset clears the tile's queue and stages but not the refused bit.
 6.2 Top registers
 ~~~~~~~~~~~~~~~~~
 
-Node 8 is the top's register space, which the ring master answers itself. Its
+Node 8 is the top's register space beside the ring master, which reaches it
+through a handshake into the core domain and sends no ring frame for it. Its
 registers are listed in the table.
 
 +------------+-----------------+-------+--------+------------+------------------------+
@@ -513,8 +523,8 @@ access. A core reset alone keeps the counters and the error bits.
 Writing 1 to a W1C bit clears it, and writing 0 leaves it. A bit that is set
 again in the cycle in which it is cleared stays set. An access is answered with
 ring_rsp_error high in the cases of the table, and rdata is then 0. An
-erroneous write changes nothing, except that a write refused by a tile sets the
-tile's status bit 1.
+erroneous write changes nothing, except that the tile's status bit 1 is set by
+every write that the tile answers with an error.
 
 +----------------------------------------------+-------------+----------------------+
 | Case                                         | Answered by | Frame on the ring    |
@@ -523,9 +533,9 @@ tile's status bit 1.
 +----------------------------------------------+-------------+----------------------+
 | Address bits 11 to 9 not zero, any node      | master      | none                 |
 +----------------------------------------------+-------------+----------------------+
-| Node 8, register 0x01A to 0x1FF              | master      | none                 |
+| Node 8, register 0x01A to 0x1FF              | node 8      | none                 |
 +----------------------------------------------+-------------+----------------------+
-| Node 8, write to credit[s]                   | master      | none                 |
+| Node 8, write to credit[s]                   | node 8      | none                 |
 +----------------------------------------------+-------------+----------------------+
 | Tile, unmapped register 0x007 to 0x01F or    | tile        | response with error  |
 | 0x038 to 0x1FF                               |             |                      |
@@ -640,8 +650,9 @@ without a new map. A ring access pending at the reset completes after it
 A ring reset alone clears the ring master and the ring side of every node. The
 access in flight is lost and gets no response, and a write in flight may or may
 not have taken effect. Traffic and configuration are not touched.
-ring_req_ready is low during the reset and rises t_ring_ready ring_clk cycles
-after ring_rst_n is sampled high.
+ring_req_ready is low from the first cycle in which the tiles' ring_rst is high,
+t_ring_sync ring_clk cycles after ring_rst_n is sampled low, and rises
+t_ring_ready ring_clk cycles after ring_rst_n is sampled high.
 
 8.4 Cold reset
 ~~~~~~~~~~~~~~
@@ -659,7 +670,9 @@ must last at least 8 ring_clk cycles. A shorter overlap is not allowed, because
 the synchronizers might not see it as a cold reset while the slices are reset.
 The part of either reset outside the overlap acts as that reset alone, and when
 the last of them ends the block is in the state after a cold reset. The order
-of release is free.
+of release is free. A core reset must not begin within three ring_clk cycles
+after ring_rst_n rises, because the block then still sees the ring reset and
+takes the two for a cold reset.
 
 8.6 Port handshakes around reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -671,11 +684,14 @@ ing_ready is low from cycle X+1 until the queue runs again, and egr<i>_valid is
 low from cycle X+1 until the egress path runs again. ring_req_ready is low
 during a ring reset.
 
-ring_req_ready also falls within three ring_clk cycles after the first cycle in
-which the tiles' core_rst is high. It stays low until the first cycle in which
-core_rst is low again, and rises within three ring_clk cycles after it (Design
-Review, R7). An access that transfers before it falls waits for the core reset
-to end (section 10.11).
+ring_req_ready is also low from ring_clk cycle rX+3 at the latest through
+ring_clk cycle rY, where rX and rY are the ring_clk cycles that hold the first
+cycles in which the tiles' core_rst is high and low again. It is high again by
+rY+3, or by rY+4 when a node 8 access was answered in a ring_clk cycle from rX
+to rY, and after a later response as section 4.6 gives (Design Review, R7). A
+core reset with rst_n low for less than one ring_clk period may leave
+ring_req_ready high. An access that transfers while ring_req_ready is high
+waits for the core reset to end (section 10.11).
 
 8.7 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -727,7 +743,7 @@ back a register after a ring reset that may have lost the write.
 --------------------------
 
 This section gives the outcome wherever two requests meet on one address or
-resource, or states that their order is free.
+resource.
 
 10.1 One cluster
 ~~~~~~~~~~~~~~~~
@@ -741,19 +757,21 @@ they were sent.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The allocator grants one of them, the least recently granted for that slice,
-and denies the other. Which cluster goes first is free. The slice receives at
-most one sector per cycle. The denied request is presented again two cycles
-later (section 10.4). Under any contention, a presented request whose slice has
-credits is granted within 18 cycles of its first presentation.
+and denies the other. After a reset tile 0 is the least recently granted,
+followed by tiles 1 to 7. The slice receives at most one sector per cycle. The
+denied request is presented again two cycles later (section 10.4). Under any
+contention, a presented request whose slice has credits is granted within 18
+cycles of the first cycle in which it is presented as the oldest ungranted
+request of its tile.
 
 10.3 One address from two clusters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two writes to one address from different clusters reach the same slice and
 in-slice address, because every tile holds the same map. Both are delivered,
-each with its own egr<s>_src, in the order of their grants, which is free. The
-block neither merges nor drops either, and the slice sees the later egress as
-the later write.
+each with its own egr<s>_src, in the order of their grants. The block neither
+merges nor drops either, and the slice sees the later egress as the later
+write.
 
 10.4 Deny and replay
 ~~~~~~~~~~~~~~~~~~~~
@@ -845,10 +863,11 @@ another tile streams to the same slice (Design Review, S2).
 10.8 Counter changes in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A grant, a crd_up pulse and a give-back can meet on one counter in one cycle,
-and the counter takes all of them. A return is dropped only when the result
-would exceed 16, and the slice's credit error bit is then set. A counter at 16
-that is granted and receives a return in the same cycle stays at 16 without an
+A grant reaches its slice's counter in the cycle after it is made, with its
+select, and a grant, a crd_up pulse and a give-back can meet on one counter in
+that cycle. The counter takes all of them. A return is dropped only when the
+result would exceed 16, and the slice's credit error bit is then set. A counter
+at 16 that takes a grant and a return in the same cycle stays at 16 without an
 error. A counter never exceeds 16 and never falls below 0.
 
 10.9 Map change
@@ -881,11 +900,12 @@ An access in the first cycle after any of them ends is handled normally
 
 A ring access to a tile or to node 8 that is pending when a core reset starts
 waits, because the core side of the node does not act during the reset. It
-completes after the reset ends, and its response follows. No new access is
-accepted from three ring_clk cycles after the reset starts until it ends. The
-core side of every node is reset only by a cold reset, so an access that
-completes after the reset finds the configuration kept. A ring reset during
-such an access loses it (section 8.3).
+completes after the reset ends, and its response follows within t_rsp_tile or
+t_rsp_top ring_clk cycles, plus three, after the ring_clk cycle that holds the
+first cycle in which core_rst is low. Section 8.6 gives when ring_req_ready
+takes a new access around the reset. The core side of every node is reset only
+by a cold reset, so an access that completes after the reset finds the
+configuration kept. A ring reset during such an access loses it (section 8.3).
 
 Every access is performed exactly once, in the first clk cycle outside a
 core reset in which the tile or node 8 sees the synchronized request. For a
@@ -932,9 +952,10 @@ the core side answers within one ring_clk cycle, which holds at these clocks.
 | t_rsp_top    | ring_clk | transfer of an access to | ring_rsp_valid, at most  | 4     |
 |              |          | node 8                   |                          |       |
 +--------------+----------+--------------------------+--------------------------+-------+
-| t_rsp_err    | ring_clk | transfer of an access    | ring_rsp_valid           | 1     |
-|              |          | that the master answers  |                          |       |
-|              |          | with an error            |                          |       |
+| t_rsp_err    | ring_clk | transfer of an access to | ring_rsp_valid           | 1     |
+|              |          | nodes 9 to 15, or with   |                          |       |
+|              |          | address bits 11 to 9 not |                          |       |
+|              |          | zero                     |                          |       |
 +--------------+----------+--------------------------+--------------------------+-------+
 
 Because rst_n and ring_rst_n are asynchronous, a release in the silicon can be

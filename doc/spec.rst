@@ -284,8 +284,10 @@ the cycle of its crd_return pulse.
 Cycle  Event
 =====  =============================================================
 k      the allocator grants slice s against its counter
-k+1    the counter is one lower, and the owning tile sees the select
-k+2    egress valid, and the slice receives the sector
+k+1    the owning tile sees the select, and the allocator counts the grant
+       against the counter
+k+2    the counter is one lower, egress valid, and the slice receives the
+       sector
 k+2+L  the slice pulses crd_return[s]
 k+3+L  the tile's crd_up reaches the top
 k+4+L  the counter is one higher, and the credit can be granted
@@ -293,8 +295,10 @@ k+4+L  the counter is one higher, and the credit can be granted
 
 The loop takes 4 + L cycles. One grant per cycle needs as many credits as the
 loop has cycles, so the 16 credits hold one sector per cycle to a slice whose
-latency L is 12 cycles or less. A slower slice receives 16 / (4 + L) sectors
-per cycle on average and loses none.
+latency L is 12 cycles or less. A slower slice receives 16 sectors in every 4 +
+L cycles when L is even and in every 5 + L cycles when L is odd, because a
+credit-denied request is presented only in every second cycle, and it loses
+none.
 
 4.5 Core reset and give-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,11 +319,12 @@ cost a slice one credit for good.
 The requests of one cluster leave in ingress order across all slices, because a
 tile presents its requests in order and the squash keeps a later request from
 overtaking a denied one. The requests of different clusters to one slice leave
-in grant order, which is free. The least recently granted order puts a tile
+in grant order (section 4.1). The least recently granted order puts a tile
 behind at most seven others, and a denied tile presents in every second cycle.
 A presented request whose slice has credits is therefore granted within 2 x 8 +
-2 = 18 cycles. The Port and Register Interface, section 10, gives these rules
-as they are seen at the ports.
+2 = 18 cycles of the first cycle in which it is presented as the oldest
+ungranted request of its tile. The Port and Register Interface, section 10,
+gives these rules as they are seen at the ports.
 
 4.7 Pick structure
 ~~~~~~~~~~~~~~~~~~
@@ -460,9 +465,9 @@ rest of the core logic takes it one flip-flop later (rst_q). ing_ready is held
 low by either. In the top the allocator, the grant registers, the squash, the
 reservations and the spine flip-flops take the stage aligned with the tiles'
 rst_q, and grants are disabled while the tiles' port core_rst is high (section
-4.5). The ring master lowers ring_req_ready within three ring_clk cycles of a
-core reset starting and raises it within three after it ends, because it sees
-the core reset only through a synchronizer (Design Review, R7).
+4.5). The ring master sees the core reset only through a synchronizer, so
+ring_req_ready follows it by up to three ring_clk cycles, as the Port and
+Register Interface, section 8.6, gives (Design Review, R7).
 
 A cold reset refills every credit counter, so the slices must be empty at that
 moment. The environment therefore resets every L2 slice on every cold reset,
@@ -863,13 +868,13 @@ d0 + Rd (cL + Cin) + rL (cL/2 + Cin), which is least per um at
 L = sqrt(2 (d0 + Rd Cin) / (rc)). The table gives the result on the three
 horizontal layers, with the platform's wire values.
 
-=====  ===========  ===========  ============  ==============
+=====  ===========  ===========  =============  =============
 Layer  r (Ohm/um)   c (fF/um)    Best hop (um)  Delay (ps/um)
-=====  ===========  ===========  ============  ==============
-M2     46.2         0.185        69            0.77
-M4     20.3         0.189        102           0.52
-M6     11.9         0.176        139           0.40
-=====  ===========  ===========  ============  ==============
+=====  ===========  ===========  =============  =============
+M2     46.2         0.185        69             0.77
+M4     20.3         0.189        102            0.52
+M6     11.9         0.176        139            0.40
+=====  ===========  ===========  =============  =============
 
 The chains use hops of at most 100 um, which costs 4% over the best M6 hop
 and keeps the slew at a hop's far end near 27 ps. BUFx16f and BUFx24 give 0.40
@@ -940,7 +945,10 @@ M9     vertical    1.600        2.400       45.0 um    VSS 20.5 um from the core
 M8     horizontal  1.600        2.400       45.0 um    VSS 31.75 um from the core
                                                        edge, under each bump row
 M7     vertical    0.544        0.320       10.8 um    over the whole core
-M6     horizontal  0.288        0.096       5.4 um     port-buffer strips
+M6     horizontal  0.288        0.096       5.4 um     pairs at 5.4 um pitch over
+                                                       the core outside the tiles,
+                                                       one centred in each
+                                                       port-buffer strip
 M5     vertical    0.120        0.072       5.4 um     outside the tiles
 =====  ==========  ===========  ==========  =========  ===========================
 

@@ -157,18 +157,20 @@ Open:
 Known weaknesses of the bench: top mutant 110 survives the top's mutants
 check (run 03). It marks idle ring words valid between frames inside the
 ring, which is equivalent at the top's ports, and the sign-off command lets
-no bench reach inside the design. On the restructured allocator (run 18)
-the draw held mutant 21, which survives: a slice pick's requested
-flag ignoring tile 7, so a lone credit deny of tile 7 sets no reservation.
-That changes only which cluster a slice serves next, an order that is free
-at the ports, and the locked top bench cannot see it; the slice pick's unit
-bench catches it and runs in CI, but does not count for sign-off. The draws of runs 19 and 20 leave survivor 22 instead (a slice pick's counted bit stuck at 0), and the mutants check passes. The tile's configuration has an extra
-bench with the tile alone, which checks the ring rules at its ports and
-catches tile mutant 102 (the configuration's error flag reloaded in every
-cycle of an access). At a release only the design's own bench counts, and
-mutant 102 survives there (95% of the control mutants). The tiles inside
-swz_top are not checked at their ports. The protocol models use two tiles,
-so the eight-tile bound on the wait for a grant rests on the bench.
+no bench reach inside the design. On the restructured allocator (run 18) the
+draw held mutant 21, which survives: a slice pick's requested flag ignoring
+tile 7, so a lone credit deny of tile 7 sets no reservation. That changes
+only which cluster a slice serves next, which the locked top bench does not
+check; the slice pick's unit bench catches it and runs in CI, but does not
+count for sign-off. The draws of runs 19 and 20 leave survivor 22 instead (a
+slice pick's counted bit stuck at 0), and the mutants check passes. The
+tile's configuration has an extra bench with the tile alone, which checks
+the ring rules at its ports and catches tile mutant 102 (the configuration's
+error flag reloaded in every cycle of an access). At a release only the
+design's own bench counts, and mutant 102 survives there (95% of the control
+mutants). The tiles inside swz_top are not checked at their ports. The
+protocol models use two tiles, so the eight-tile bound on the wait for a
+grant rests on the bench.
 
 ## Targets and results
 
