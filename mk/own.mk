@@ -61,6 +61,7 @@ endef
 
 own-selftest: own-selftest-xsim own-selftest-scan own-selftest-vt own-selftest-flat own-selftest-ring
 own-selftest: own-selftest-ir own-selftest-utilization own-selftest-channels own-selftest-equiv own-selftest-pick
+own-selftest: own-selftest-edges
 
 # RTL copy in which map_valid keeps no reset, so every ing ready is unknown
 own-selftest-xsim:
@@ -137,6 +138,38 @@ $(FLAT_OUT)/%.log:
 	  $(FLAT_STA) > $@ 2>&1; status=$$?; \
 	  grep -E '^(flat_timing: mode|PASS|FAIL|  worst|    )' $@; \
 	  grep -q '^flat_timing: .*, PASS$$' $@ || echo "flat_timing: $* failed (exit $$status), log in $@"
+
+# ----------------------------------------------------------------------------
+# Tile clock-pin edges
+# ----------------------------------------------------------------------------
+
+# The tile's views are written at a fixed edge on its clock pins, which the
+# top's final database must deliver at each corner. One session a corner.
+EDGE_OUT     := $(OWN_BUILD)/clock_edges
+EDGE_CORNERS := slow typical fast
+EDGE_OPENROAD = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+  TILE_BUILD=$(OWN_TILE) LEVEL_BUILD=$(OWN_TOP) SDC_FILE=flow/constraints/swz_top.sdc \
+  VT_LIST='LVT RVT SLVT' $(OWN_OPENROAD) scripts/clock_edges.tcl
+
+.PHONY: clock-edges own-selftest-edges
+
+clock-edges:
+	@rm -rf $(EDGE_OUT) && mkdir -p $(EDGE_OUT)
+	@passed=0; \
+	for corner in $(EDGE_CORNERS); do \
+	  EDGE_CORNER=$$corner $(EDGE_OPENROAD) > $(EDGE_OUT)/$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL|clock_edges)' $(EDGE_OUT)/$$corner.log; \
+	  grep -q '^clock_edges: .*, PASS$$' $(EDGE_OUT)/$$corner.log && passed=$$((passed + 1)); \
+	done; \
+	echo "clock_edges: $$passed passed, $$(( $(words $(EDGE_CORNERS)) - passed )) failed"; \
+	[ $$passed -eq $(words $(EDGE_CORNERS)) ]
+
+# A views script whose fast clk edge is 10 ps above the delivered one
+own-selftest-edges:
+	@rm -rf $(OWN_BUILD)/cases/edges && mkdir -p $(OWN_BUILD)/cases/edges
+	@sed -f tests/cases/clock_edges_fast_clk.sed flow/swz_tile/views.tcl > $(OWN_BUILD)/cases/edges/views.tcl
+	@! cmp -s flow/swz_tile/views.tcl $(OWN_BUILD)/cases/edges/views.tcl || { echo "case edges: no fast clk edge found"; exit 1; }
+	$(call expect_failure,edges,^FAIL  clk ,EDGE_CORNER=fast EDGE_VIEWS_SCRIPT=$(OWN_BUILD)/cases/edges/views.tcl $(EDGE_OPENROAD))
 
 # ----------------------------------------------------------------------------
 # IR maps

@@ -27,7 +27,7 @@ signoff-top: final-top views-tile
 # PASS as passed.
 SIGNOFF_CHECKS := signoff-tile signoff-top xsim scan-shift-tile scan-shift-top \
                   vt-share-tile vt-share-top flat-timing ir-maps utilization-tile \
-                  channels-top targets-tile-final targets-top-final
+                  channels-top targets-tile-final targets-top-final clock-edges
 SIGNOFF_LOGS   := $(SIGNOFF_OUT)/checks
 
 # top_backend.mk is read after this file, so its view markers are named here
@@ -113,6 +113,7 @@ $(SIGNOFF_LOGS)/vt-share-top.log:       $(TOP_BUILD)/final.v | $(SIGNOFF_VIEWS)
 $(SIGNOFF_LOGS)/channels-top.log:       $(TOP_BUILD)/final.odb | $(SIGNOFF_LOGS)/vt-share-top.log
 $(SIGNOFF_LOGS)/targets-top-final.log:  $(TOP_BUILD)/final.odb | $(SIGNOFF_LOGS)/channels-top.log
 $(SIGNOFF_LOGS)/scan-shift-top.log:     $(TOP_BUILD)/final.v $(BACKEND_TILE)/final.v | $(SIGNOFF_LOGS)/targets-top-final.log
+$(SIGNOFF_LOGS)/clock-edges.log:        $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(BACKEND_VIEWS) | $(SIGNOFF_LOGS)/scan-shift-top.log
 $(SIGNOFF_LOGS)/flat-timing.log:        $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
                                         $(BACKEND_TILE)/final.v $(BACKEND_TILE)/final.spef | $(SIGNOFF_VIEWS)
 

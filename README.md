@@ -220,6 +220,7 @@ also needs Debian's `rumur` and a C compiler.
 | `make equiv-allocator`, `make unit-allocator` | The allocator proved equivalent to release 1.0's, and the unit benches of the allocator and of one slice's pick |
 | `make flat-timing` | Own check: flat timing of the top with all eight tiles in sta, both modes, SS and FF |
 | `make ir-maps`, `make utilization-tile`, `make channels-top` | Own checks: IR maps at 1.25 times peak, tile utilization, channel widths |
+| `make clock-edges` | Own check: the clock edge that the final top delivers at each tile's clk and ring_clk pins, at SS, TT and FF, against the edge at which the tile's views were written (2 ps tolerance) |
 
 Each own check has a self-test (`make own-selftest`, `make
 check-targets-selftest`) in which it must fail on a bad input. The summary
