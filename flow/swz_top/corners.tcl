@@ -357,3 +357,81 @@ proc move_long_spans_up {tag {min_span 20.0}} {
   puts [format "%s: %d M2 spans of %.0f um or more, %d moved to M4 and %d to M6 (%.0f um), %d kept for want of room" \
     $tag [llength $spans] $min_span $moved(M4) $moved(M6) [expr {$length_moved / double($dbu)}] $kept]
 }
+
+# Clock pin slew at the lane gates
+# The clock tree stage of run 22 hung the clock gates of lanes 4 and 5, 160
+# um apart, on one delay buffer midway between them, whose M4 wires gave
+# 74.7 and 72.5 ps at TT at the gates' clock pins on the routed wires (lane
+# 1 60.8 ps), against the 60 ps that sign-off allows. A buffer ahead of a
+# gate would delay every register of its lane. Each clk gate whose clock pin
+# reads over 50 ps gets a copy of its driver beside it, fed from the
+# driver's own input, so the long wire moves ahead of a buffer of the same
+# size and the lane keeps its number of stages. Where every load of the
+# driver is such a gate, the driver itself moves beside the first. The clock
+# tree stage calls it on placement estimates and the routed ECO on the
+# routed wires.
+proc clock_gate_slew_drivers {limit prefix} {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    if {[get_full_name [get_property $pin clocks]] ne "clk"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      dict lappend gates [[$iterm getNet] getName] [list $iterm $slew]
+    }
+  }
+
+  set copies 0
+  set moves  0
+  dict for {net_name members} $gates {
+    set net [$block findNet $net_name]
+    set drivers {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { lappend drivers $term }
+    }
+    set driver [expr {[llength $drivers] == 1 ? [[lindex $drivers 0] getInst] : "NULL"}]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+        || [[$driver findITerm A] getNet] eq "NULL"} {
+      puts "clock gates: $net_name has no buffer driving it alone, its gates left"
+      continue
+    }
+    set source [[$driver findITerm A] getNet]
+    set moved [expr {[llength [$net getITerms]] == [llength $members] + 1 && ![llength [$net getBTerms]]}]
+    foreach member $members {
+      lassign $member iterm slew
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set gate [[$iterm getInst] getName]
+      if {$moved} {
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        puts [format "clock gates: %s/CLK at %.1f ps, its driver %s moves beside it" $gate $slew [$driver getName]]
+        incr moves
+        set moved 0
+        continue
+      }
+      set copy     [odb::dbInst_create $block [$driver getMaster] ${prefix}_driver_$copies]
+      set copy_net [odb::dbNet_create $block ${prefix}_clk_$copies]
+      $copy_net setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $copy_net
+      [$copy findITerm A] connect $source
+      [$copy findITerm Y] connect $copy_net
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      puts [format "clock gates: %s/CLK at %.1f ps on %s takes %s_driver_%d" $gate $slew $net_name $prefix $copies]
+      incr copies
+    }
+
+    # The gates that left the net still have its wire
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "clock gates: $copies clock gate drivers copied, $moves moved"
+}
