@@ -126,11 +126,6 @@ set ::clock_tree_built 1
 read_checked_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# Clock pin slew at the lane gates (corners.tcl)
-clock_gate_slew_drivers 50.0 cts_gate
-detailed_placement
-estimate_parasitics -placement
-
 report_clock_tree cts
 
 # Insertion inside the tile, the midpoint of the rising min and max clock

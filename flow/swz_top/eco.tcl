@@ -119,9 +119,6 @@ proc ring_clock_slew_buffers {limit} {
 }
 ring_clock_slew_buffers 50.0
 
-# Clock pin slew at the lane gates, on the routed wires (corners.tcl)
-clock_gate_slew_drivers 50.0 eco_gate
-
 repair_design_with_scan_enable -slew_margin 10
 repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffer_removal
 repair_hold_with_scan_paths 6
