@@ -754,32 +754,30 @@ be told that VDD and VSS carry no timing.
 12 Open items
 -------------
 
-The design is not signed off. The table lists the open items of release
-1.0 with their last figures and the state of their fix. The first two
-stand in signoff/pending.
+The design is not signed off. The table lists the open items with the
+figures of run 22, the latest `make signoff` from an empty build. The first
+two stand in signoff/pending.
 
 +----------------------+------------------------------------------+------------------------+
 | Item                 | Figure                                   | State                  |
 +======================+==========================================+========================+
-| Top setup, func, SS  | -17.6 ps at u_allocator.gnt_ok[6], on    | Five attempts run to   |
-|                      | the path from tile 3's req_slice[3]      | sign-off (runs 06, 09, |
-|                      | through the least-recently-granted pick  | 12, 14, 16) and two    |
-|                      | and grant OR; 8 endpoints, TNS -58.1 ps  | judged before routing  |
-|                      | (run 17, sign-off). -92.1 ps at the      | (run 17). Next: the    |
-|                      | sign-off of run 09.                      | path's nets (run 17,   |
-|                      |                                          | section 7).            |
+| Flat timing, setup,  | -3.0 ps, TNS -7.5 ps, on five spine      | The tile views' checks |
+| func, SS             | lanes into tiles 7 and 3, where the      | leave out the 5% early |
+|                      | top's timing reads +2.0 ps. Hold and the | derate of the tile's   |
+|                      | shift mode pass (run 22).                | own clock tree (run    |
+|                      |                                          | 22, section 5)         |
 +----------------------+------------------------------------------+------------------------+
-| Flat timing, setup,  | -16.4 ps, TNS -396.7 ps: the allocator's | Same cause as above.   |
-| func, SS             | path, and grant selects into tile 3 at   | Run 09 read -96.7 ps.  |
-|                      | -11.3 ps (run 17). The other three runs  |                        |
-|                      | pass.                                    |                        |
+| Tile clock-pin edges | ring_clk at SS reaches tile 6 at 21.1 ps | open                   |
+|                      | against the 18.8 ps of its views,        |                        |
+|                      | tolerance 2 ps (run 22)                  |                        |
 +----------------------+------------------------------------------+------------------------+
-| Release sign-off     | `signoff run --release` not run, since   | waits on the two items |
-|                      | slack is pending                         | above                  |
+| Top sign-off record  | cell area 2.0% over the recorded figure; | record renewed, no     |
+|                      | the other 29 checks pass (run 22)        | sign-off run since     |
 +----------------------+------------------------------------------+------------------------+
-| IR maps in the hand- | make ir-maps writes the four maps to     | open                   |
-| off                  | build/own/ir_maps, and make handoff does |                        |
-|                      | not collect them                         |                        |
+| Release sign-off     | `signoff run --release` passes at the    | open                   |
+|                      | tile and has not been run at the top     |                        |
++----------------------+------------------------------------------+------------------------+
+| Hand-off views       | last written from run 20                 | open                   |
 +----------------------+------------------------------------------+------------------------+
 | DRC coverage         | the kit's deck ran on 312 of the top's   | sampled by the sign-   |
 |                      | 1,560 windows (run 17)                   | off command            |

@@ -283,6 +283,37 @@ Each run has a record of its own in this folder.
 |     |       |         | delivered clock |          |             |          |          |           |               |
 |     |       |         | edge            |          |             |          |          |           |               |
 +-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 22  | tile  | 91afa62 | sign-off, make  | +2.6     | 0.0         | +5.8     | not run  | 0 judged  | 53.9% of      |
+|     |       |         | signoff from an |          |             |          |          |           | 155.5 x 51.8  |
+|     |       |         | empty build,    |          |             |          |          |           | um            |
+|     |       |         | SIGNOFF PASS,   |          |             |          |          |           |               |
+|     |       |         | --release PASS  |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 22  | top   | 91afa62 | global route    | +0.2     | 0.0         | -4.6     | 0        | not run   | 49.8%         |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 22  | top   | 91afa62 | detailed route  | -59.9    | -6095.4     | -14.3    | 0        | 0 router  | 49.8%         |
+|     |       |         |                 |          |             |          |          | markers   |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 22  | top   | 91afa62 | routed ECO      | -46.5    | -523.5      | +1.6     | 0        | 0 router  | 49.8%         |
+|     |       |         |                 |          |             |          |          | markers   |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 22  | top   | 91afa62 | threshold-      | +0.7     | 0.0         | +1.9     | 0        | no wire   | 74,335 cells, |
+|     |       |         | voltage ECO and |          |             |          |          | changed   | 4.5% SLVT     |
+|     |       |         | final           |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 22  | top   | 91afa62 | flat timing     | -3.0     | -7.5        | +2.0     | not run  | not run   | 49.8%         |
+|     |       |         |                 | flat     | flat        | flat     |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 22  | top   | 91afa62 | sign-off,       | +0.4     | 0.0         | +1.9     | not run  | drc pass, | 49.8% of      |
+|     |       |         | SIGNOFF FAIL,   |          |             |          |          | routing   | 640.2 x 239.8 |
+|     |       |         | 29 passed,      |          |             |          |          | pass      | um            |
+|     |       |         | record only     |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
+| 22b | top   | f4ae97a | global route,   | 0.0      | 0.0         | +3.3     | 0        | not run   | 49.8%         |
+|     |       |         | own driver at   |          |             |          |          |           |               |
+|     |       |         | each slow lane  |          |             |          |          |           |               |
+|     |       |         | clock gate      |          |             |          |          |           |               |
++-----+-------+---------+-----------------+----------+-------------+----------+----------+-----------+---------------+
 
 Run 03 is the mutant analysis of the function checks and has no layout. Run
 10 is the schedule of `make signoff` from recorded stage times and built
@@ -316,3 +347,9 @@ bfee9f6; every project file that its stages read equals commit cf9c31d's
 (its record, section 1), and its top sign-off read the pending list of
 56d1c22. Run 21 builds the top to global route in a scratch build folder on
 run 20's tile, with the tile's views written by commit 7b8cbcb.
+
+Run 22 is one `make signoff` from an empty build on commit 91afa62; only
+documents changed while it ran before its final stage (its record, section
+1). Its top's record was renewed after the run. Build 22b ran the clock
+tree stage of f4ae97a at 4 threads and its global route at 6, in a scratch
+build folder from run 22's stitched top; 7ed6989 took that change back.

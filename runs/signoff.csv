@@ -20,7 +20,7 @@ swz_top,bench_latency_cycles,8
 swz_top,bench_steady_end_ns,9997.9
 swz_top,bench_steady_start_ns,8220.1
 swz_top,bench_tile_rate_pct,100
-swz_top,cell_area_um2,10675.4
+swz_top,cell_area_um2,10889.4
 swz_top,core_area_um2,151861
 swz_top,die_area_um2,153500
 swz_top,excepted_endpoints,376

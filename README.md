@@ -23,7 +23,7 @@ build folder, started on commit ea21943, whose design files are those of
 e6d74de; that commit changed only signoff/pending, before the top's
 sign-off read it. The run took 4 h 38 min on this machine (15 cores, 48
 GB). Later commits change the allocator, the tile's request budget and
-the top's flow (runs 18 to 21, below); a figure names its run where it
+the top's flow (runs 18 to 22, below); a figure names its run where it
 is not release 1.0's.
 
 | Level | Verdict in run 17 | Checks |
@@ -110,49 +110,64 @@ before detailed routing starts.
   over 50 ps a BUFx4 of its own (commit cf9c31d; build 19a's sign-off read
   73.5 ps at TT on the ring reset synchronizer, against 60).
 
-**Run 20** (`runs/20_empty_build_clock_edge.rst`) is one `make signoff`
-from an empty build on this machine, started on bfee9f6; every project
-file that its stages read equals commit cf9c31d's, and its top sign-off
-read the pending list of 56d1c22. It took 4 h 58 min.
+**Run 20** (`runs/20_empty_build_clock_edge.rst`, design files of
+cf9c31d) closed the top in the flow's timing and at sign-off (setup +1.0
+ps, hold +1.2 ps), and flat timing missed hold by 0.3 ps at FF, because
+the tile's views were written with an ideal edge at its clock pins. The
+views are now written at the edge that the top delivers (7b8cbcb).
 
-| Level | Verdict in run 20 | Checks |
+**Run 22** (`runs/22_empty_build_delivered_edge.rst`) is the latest `make
+signoff` from an empty build on this machine, started on commit 91afa62
+and ended 4 h 47 min later. Every file that its stages read is that
+commit's; the commits after it change documents, the own check below, the
+pending list and the record. The figures in this section come from run 22.
+
+| Level | Verdict in run 22 | Checks |
 |---|---|---|
-| swz_tile | **SIGNOFF PASS** | 28 passed; setup +2.6 ps at SS, hold +5.8 ps |
-| swz_top | **SIGNOFF FAIL, not signed off** | 28 passed; slack and clocks fail only on their pending rows, which the run read when it started: every timing item passes, setup +1.0 ps at SS, hold +1.2 ps, clock slew at TT within 60 ps |
+| swz_tile | **SIGNOFF PASS** | 28 passed; setup +2.6 ps at SS, hold +5.8 ps; `signoff run --release` on the same build: SIGNOFF PASS |
+| swz_top | **SIGNOFF FAIL, not signed off** | 29 passed; record fails alone (cell area 10,889 um2 against 10,675 recorded, 2.0% over); setup +0.4 ps at SS, hold +1.9 ps, clock slew 46.3 ps at TT, DRC, LVS, IR and every function check pass |
 
-- The top closes in the flow's timing and at sign-off: setup +1.0 ps
-  (ing7_valid into tile 7), hold +1.2 ps at FF; allocation +13.9 ps, grant
-  selects +58.5 ps, lanes +2.1 ps; 73,251 cells, 4.6% SLVT. Every clock
-  pin is within 60 ps at TT (57.8 ps at most).
-- Own checks: reset simulation, scan shift (8 tile and 69 top chains), SLVT share (tile 6.6%, top 4.6%), tile utilization, channels, final targets of both levels and the IR maps (2.099% added, limit 3%) pass; flat timing fails (below). `make handoff` and `make handoff-read` on run 20's build: 24 views with the IR maps, handoff_read: PASS.
-- Flat timing misses hold at FF by 0.3 ps on tile 7's ing_valid, where
-  the top's own timing reads +1.2 ps. The tile's views were written with
-  an ideal edge at the tile's clock pin, while the top delivers 12 to 13
-  ps at FF and 22 to 23 ps at SS; the tile's clock tree is then 3.3 ps
-  later at FF and about 7 ps later at SS than its views say, so the top
-  reads hold too well and setup too badly (flat setup of the same pins is
-  9 to 13 ps better).
-- Head (commit 7b8cbcb) writes each tile view at the clock edge that the
-  top delivers at its corner (specification, section 8.5). Run 21 built
-  the top on those views to global route only (allocation +70.7 ps,
-  grant selects +69.6 ps, lanes +0.2 ps, no overflow; hold of the ingress
-  valid bits of tiles 4, 5, 0 and 1 left to the routed ECO at -3 to -4.6
-  ps, with 8.8 to 9.8 ps of setup). It was not routed.
+- The top's cell area grew with the hold repair of the ingress bits, which
+  the views at the delivered edge call for, and with the threshold-voltage
+  ECO's SLVT swaps (74,335 cells, 4.5% SLVT). runs/signoff.csv takes the
+  new figure (`--only placement --record` after the run). No sign-off of
+  the top has run on the renewed record.
+- At the final top: allocation +28.1 ps, grant selects +50.1 ps, spine
+  lanes +2.0 ps, ing_valid +0.7 ps setup and +1.9 ps hold.
+- Own checks: reset simulation, scan shift (8 tile and 69 top chains),
+  SLVT share (tile 6.6%, top 4.5%), tile utilization, channels, final
+  targets of both levels and the IR maps (0.231% + 1.872% = 2.102%, limit
+  3%) pass. Flat timing fails (below), and so does the new clock-edge
+  check, run by hand on the run's build.
+- Flat timing now holds hold (+2.0 ps at FF) and misses setup at SS by 3.0
+  ps (TNS -7.5 ps) on five spine lanes into tiles 7 and 3, where the top's
+  timing reads +2.0 ps. The tile's views leave out the 5% early derate of
+  the tile's own clock tree behind each input (about 11.5 ps at SS), and
+  their 100 ps transition bound on the lanes takes back part of it.
+- `make clock-edges` compares the edge that the final top delivers at the
+  tiles' clock pins with the edge at which their views are written: clk
+  passes at SS, TT and FF, ring_clk at SS is 2.3 ps off at tile 6 against
+  a tolerance of 2 ps.
+
+![Routed top, run 22](runs/swz_top_layout_run22.png)
 
 Open:
 
-- Release 1.1 is not made. Run 20's top fails flat timing by 0.3 ps
-  (above), and its top sign-off fails on the two pending rows that the run read at its start (commit 74573ec removed them). One `make signoff` from an empty build on the
-  head, whose views carry the delivered clock edge, is the next step.
-- The views' clock edges are figures of run 20's clock tree (clk 22.5,
-  15.7 and 12.6 ps at SS, TT and FF). No check compares them with the
-  edge that a later build delivers; flat timing is what would show a
-  drift.
+- The design is not signed off. The top's sign-off fails on its record
+  alone, which is renewed; flat timing misses setup by 3.0 ps; the
+  clock-edge check misses ring_clk at SS by 0.3 ps over its tolerance.
+  All three stand in signoff/pending or are listed here with their
+  figures. The next step is to carry the tile's clock tree derate into the
+  views' setup and hold values and close the lanes against it, then one
+  `make signoff` from an empty build.
+- Release 1.1 is not made. `signoff run --release` passes at the tile and
+  has not been run at the top.
+- The hand-off views were last written from run 20 (`make handoff`,
+  handoff_read: PASS); run 22's build has none.
 - The reserve of the plan (a second copy of the tile's request registers
-  at the end of its inner edge that faces the spine's middle) is not built,
-  since the allocation path holds +13.9 ps at the final top without it.
-- `signoff run --release` has not been run, and release 1.1 has not been
-  made.
+  at the end of its inner edge that faces the spine's middle) is not
+  built, since the allocation path holds +28.1 ps at the final top without
+  it.
 
 Known weaknesses of the bench: top mutant 110 survives the top's mutants
 check (run 03). It marks idle ring words valid between frames inside the
@@ -176,8 +191,8 @@ grant rests on the bench.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +2.8 ps at sign-off (run 17), +2.6 ps (runs 18, 20); top -17.6 ps at sign-off (run 17, release 1.0); run 20's top +1.0 ps at sign-off (every setup item passes; the check failed only on its stale pending row), allocation +13.9 ps, lanes +2.1 ps; flat +5.6 ps (run 20) | runs 17, 18, 20 | met at the tile; met at the top in run 20, not yet in a release |
-| Hold at SS and FF | 0 ps | tile +6.0 ps, top +0.9 ps at sign-off, +4.9 ps flat (run 17); run 20: tile +5.8 ps, top +1.2 ps at sign-off, flat -0.3 ps at FF on tile 7's ing_valid | runs 17, 20 | met in release 1.0; open flat in run 20 |
+| Core clock, setup at SS 0.63 V 100 C with OCV | 888.9 ps | tile +2.8 ps at sign-off (run 17), +2.6 ps (runs 18, 20); top -17.6 ps at sign-off (run 17, release 1.0); run 20's top +1.0 ps at sign-off; run 22's top +0.4 ps at sign-off, allocation +28.1 ps, lanes +2.0 ps; flat -3.0 ps on spine lanes (run 22) | runs 17, 18, 20, 22 | met at the tile and at the top's sign-off in run 22; open flat, not yet in a release |
+| Hold at SS and FF | 0 ps | tile +6.0 ps, top +0.9 ps at sign-off, +4.9 ps flat (run 17); run 20: tile +5.8 ps, top +1.2 ps at sign-off, flat -0.3 ps at FF; run 22: tile +5.8 ps, top +1.9 ps at sign-off, flat +2.0 ps | runs 17, 20, 22 | met in release 1.0 and in run 22 |
 | Uncertainty and derates | 25 ps setup, 8 ps hold, 5% | in every SDC and stage; sign-off's sdc check passes at both levels | flow/constraints, run 14 | met |
 | Port budgets | ing 440, egr 400, crd 360 ps, ring 4 ns | both levels' budgets pass sign-off's sdc and constrained checks (run 17) | run 17 | met |
 | Tile input transitions | 100 ps lanes and scan_en, 50 ps others (section 8.5) | tile signed off at them, views hold them as max_transition (run 11); the top meets them at every tile pin, sign-off's electrical check passes 13 of 13 (run 17) | runs 11, 17 | met |
@@ -187,13 +202,13 @@ grant rests on the bench.
 | Channels between tiles | at most 10 um, no cells | 4.32 um with keep-outs, no cells, on the final top | runs 06, 09, channel check | met |
 | Tile layers | M1 to M6 | routed on M1 to M6, sign-off routing check passes | run 11 | met |
 | Top layers | M1 to M7, M8 and M9 power | routed on M2 to M7, grid M7 to M9; sign-off's routing check passes 6 of 6, no marker, short, open or pin outside the die (run 17) | runs 12, 17 | met |
-| SLVT share | at most 25% per level | tile 6.4%, top 5.3% (run 17); tile 6.6%, top 4.6% (run 20) | vt-share check, runs 17, 20 | met |
+| SLVT share | at most 25% per level | tile 6.4%, top 5.3% (run 17); tile 6.6%, top 4.5% (run 22) | vt-share check, runs 17, 22 | met |
 | Scan | full scan, chains of at most 1,000 | tile 7 chains of 801 on clk, 1 of 52 on ring_clk; top 4 of 961 on clk, 1 of 77 on ring_clk; shift simulation passes all 8 tile and 69 top chains (run 17) | scan-shift and target checks, run 17 | met |
-| Static IR drop | 3% at 1.25 x peak (tile 0.6%, top 1.8% at peak) | tile 0.199% and top 1.903% (VDD) at 1.25 x peak, 2.103% added (run 17); tile 0.231% (VSS) and top 1.868% (VDD), 2.099% added (run 20); sign-off's ir check passes at both levels; run 09's grid gave top VSS 4.703% | runs 09, 17, 20 | met |
+| Static IR drop | 3% at 1.25 x peak (tile 0.6%, top 1.8% at peak) | tile 0.199% and top 1.903% (VDD) at 1.25 x peak, 2.103% added (run 17); tile 0.231% (VSS) and top 1.872% (VDD), 2.102% added (run 22); sign-off's ir check passes at both levels; run 09's grid gave top VSS 4.703% | runs 09, 17, 22 | met |
 | Placed instances | about 26,000 per tile, 12,500 top | tile 25,843, top 74,766 final, 61,594 of them buffers (run 17) | run 17 | recorded |
 | Mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20 on the restructured allocator (run 18); tile 100% and 100% with its ring bench, 95% by its own bench alone | runs 11, 18 | met, 1 survivor at the top listed |
 | Coverage | 90% lines and branches | top 98.9% and 97.5%, tile 99.1% and 98.0% | signoff coverage | met |
-| Sign-off | SIGNOFF PASS at both levels in one run | one `make signoff` from an empty build: run 17, tile SIGNOFF PASS, top SIGNOFF OPEN (slack); run 20, tile SIGNOFF PASS, top SIGNOFF FAIL with 28 checks passed and slack and clocks failing only on pending rows read at the run's start; flat timing -0.3 ps | runs 17, 20 | open |
+| Sign-off | SIGNOFF PASS at both levels in one run | one `make signoff` from an empty build: run 17, tile SIGNOFF PASS, top SIGNOFF OPEN (slack); run 22, tile SIGNOFF PASS (and --release), top SIGNOFF FAIL with 29 checks passed and the record alone failing (cell area 2.0% over, renewed after the run); flat timing -3.0 ps | runs 17, 22 | open |
 
 ## Using it
 
