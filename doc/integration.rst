@@ -777,8 +777,6 @@ two stand in signoff/pending.
 | Release sign-off     | `signoff run --release` passes at the    | open                   |
 |                      | tile and has not been run at the top     |                        |
 +----------------------+------------------------------------------+------------------------+
-| Hand-off views       | last written from run 20                 | open                   |
-+----------------------+------------------------------------------+------------------------+
 | DRC coverage         | the kit's deck ran on 312 of the top's   | sampled by the sign-   |
 |                      | 1,560 windows (run 17)                   | off command            |
 +----------------------+------------------------------------------+------------------------+

@@ -265,11 +265,15 @@ The stage times (`make run-times`):
    signoff   signoff-top              -    1:57:19     27.3 GB
    signoff   flat-timing              -    0:07:06      3.9 GB
 
-8 What was not run
-==================
+8 What was not run, and the hand-off
+====================================
 
 The clock-edge check ran by hand on the build, not inside the run's make. No
 sign-off of the top ran on the renewed record, and `signoff run --release` of
 the top was not run: each takes about two hours. Commit f4ae97a was judged at
-the clock tree stage and global route only, and taken back. `make handoff` was
-not run on this build; the hand-off views of run 20 are the last ones written.
+the clock tree stage and global route only, and taken back.
+
+`make handoff` and `make handoff-read` ran on this build after the run, from
+commit fe55113, whose flow files are those of 91afa62: 24 views with the IR
+maps, 4,035 tile and 10,796 top ports agree in the netlist, LEF and Liberty
+at SS, TT and FF, and the top links 74,343 instances (handoff_read: PASS).

@@ -120,7 +120,8 @@ views are now written at the edge that the top delivers (7b8cbcb).
 signoff` from an empty build on this machine, started on commit 91afa62
 and ended 4 h 47 min later. Every file that its stages read is that
 commit's; the commits after it change documents, the own check below, the
-pending list and the record. The figures in this section come from run 22.
+pending list and the record, and one change to the top's clock tree was
+made and taken back (7ed6989). The figures in this section come from run 22.
 
 | Level | Verdict in run 22 | Checks |
 |---|---|---|
@@ -148,6 +149,9 @@ pending list and the record. The figures in this section come from run 22.
   tiles' clock pins with the edge at which their views are written: clk
   passes at SS, TT and FF, ring_clk at SS is 2.3 ps off at tile 6 against
   a tolerance of 2 ps.
+- `make handoff` and `make handoff-read` on run 22's build: 24 views with
+  the IR maps; 4,035 tile and 10,796 top ports agree in the netlist, LEF
+  and Liberty at SS, TT and FF; handoff_read: PASS.
 
 ![Routed top, run 22](runs/swz_top_layout_run22.png)
 
@@ -162,8 +166,6 @@ Open:
   `make signoff` from an empty build.
 - Release 1.1 is not made. `signoff run --release` passes at the tile and
   has not been run at the top.
-- The hand-off views were last written from run 20 (`make handoff`,
-  handoff_read: PASS); run 22's build has none.
 - The reserve of the plan (a second copy of the tile's request registers
   at the end of its inner edge that faces the spine's middle) is not
   built, since the allocation path holds +28.1 ps at the final top without
