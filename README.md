@@ -140,7 +140,7 @@ made and taken back (7ed6989). The figures in this section come from run 22.
   targets of both levels and the IR maps (0.231% + 1.872% = 2.102%, limit
   3%) pass. Flat timing fails (below), and so does the new clock-edge
   check, run by hand on the run's build.
-- Flat timing now holds hold (+2.0 ps at FF) and misses setup at SS by 3.0
+- Flat timing now passes hold (+2.0 ps at FF) and misses setup at SS by 3.0
   ps (TNS -7.5 ps) on five spine lanes into tiles 7 and 3, where the top's
   timing reads +2.0 ps. The tile's views leave out the 5% early derate of
   the tile's own clock tree behind each input (about 11.5 ps at SS), and
